@@ -23,6 +23,7 @@ test:
 	mkdir -p build/test
 	$(PYTEST) --basetemp=build/test/dev tests/dev
 	$(PYTEST) --basetemp=build/test/unit tests/unit
+	$(PYTEST) --basetemp=build/test/flow tests/flow
 
 # TINY BLOCK
 tiny:

@@ -162,8 +162,9 @@ Dont-touch flops needed workarounds in the stock flow:
 Clock tree
 ----------
 
-The stock tree needed five changes, all in ``pre_cts.tcl`` and
-``post_cts.tcl``, and every branch gets them alike.
+The stock tree needed six changes, all in ``pre_cts.tcl`` and
+``post_cts.tcl``, and every branch gets them alike; the sixth, the flow's view
+of the half-rate clock, has a section of its own below.
 
 - SRAM clock pins are taken off the clock net before the tree, so that the
   builder gives the SRAMs no macro tree of their own, and each is hung on the
@@ -186,14 +187,57 @@ The stock tree needed five changes, all in ``pre_cts.tcl`` and
   padding, and at the default budget the reduced block ran out (RSZ-0060)
   with 88 ps still missing.
 
-With both corners loaded, OpenSTA takes a generated clock's whole source path
-(here the core tree to the divider, the divider and the mux) from the slow
-corner at the fast one too. On the reduced block that adds about 150 ps to the
-half-rate clock at the fast corner, which a one-corner sign-off does not see.
-The repair steps act on the two-corner view, so the trees are balanced on it
-to within 100 ps at the fast corner, which leaves the core tree about 80 ps
-later than the half-rate tree at the slow corner. The half-to-core paths are
-long enough for that.
+The flow's view of the half-rate clock
+--------------------------------------
+
+With both corners loaded, OpenSTA takes a generated clock's source path (the
+clock port, the core mux, the divider, its inverter and the half-rate mux)
+from the slow corner at the fast one too, and the tree below the mux from
+neither corner alone. After the first full-size tree, that session clocked a
+half-rate register 268 ps later at the fast corner than a session with the
+fast corner alone did, and hold repair worked on about 5,000 crossing
+endpoints for over an hour and a half without getting through them (TNS from
+-79.6 to -56.1 ns after 2,290 buffers). Sign-off loads one corner at a time
+and sees none of that lag.
+
+The repair steps therefore see ``clk_half`` as a clock of its own on the mux
+output (``post_cts.tcl`` reads a copy of the SDC with that one definition
+changed, which ORFS writes into ``4_cts.sdc`` for the later stages). Its
+source latency is set so that its mean arrival at the registers at the fast
+corner equals the mean that a session with the fast corner alone measures
+(``true_clock_means.tcl``, run as a subprocess for each corner). One SDC can
+give a clock only one source latency, and the true one is about 400 ps at the
+slow corner against about 200 at the fast one, so the view is right at the
+fast corner, which binds hold, and puts the half-rate registers about 220 ps
+early at the slow corner. The crossing paths had over 450 ps of setup slack
+at the slow corner, so setup repair is not misled; at the slow corner the
+view makes half-to-core hold look worse than it is, which costs a few
+buffers, and core-to-half hold look better, which sign-off checks. Sign-off
+reads the block's own SDC, where ``clk_half`` stays a generated clock.
+
+The balance buffers at the core root stop once the half-rate tree is 50 ps
+ahead of the core tree at the fast corner in that view. Thousands of
+core-to-half paths are short, and the few half-to-core paths take the hold
+buffers instead. In the trial on the stock branch's database the log read::
+
+    post_cts: fast corner: half-rate tree 163 ps behind the core tree at sign-off, 178 ps in the flow view
+    post_cts: slow corner: half-rate tree 346 ps behind the core tree at sign-off, 111 ps in the flow view
+    post_cts: fast corner: half-rate tree -79 ps behind the core tree at sign-off, -66 ps in the flow view
+    post_cts: slow corner: half-rate tree -92 ps behind the core tree at sign-off, -314 ps in the flow view
+    post_cts: 24 balance buffers, half-rate tree 66 ps ahead at the fast corner
+
+and before repair the worst hold slack in the flow's view was -68 ps at the
+fast corner (a scan input port) against -259 ps with the generated clock.
+
+Detailed routing
+----------------
+
+In the fakeram7 views, the M4 supply rails start 24 nm from the signal pins
+on the left edge. On the reduced block, two or three shorts at those pins
+never cleared, and the router spent 60 of its 64 iterations and two of its
+2.2 hours on them. Every branch's detailed routing stops after 16 iterations
+(``DRT_ITERATIONS`` in the block's Makefile, passed to that stage alone), and
+what is left counts in the branch's DRC figures.
 
 Constraints
 -----------

@@ -66,6 +66,12 @@ class Flow:
         self.until = args.until
         self.inputs = sorted(Path(name).resolve() for name in args.input)
         self.stage_inputs = {}
+        self.stage_make_arguments = {}
+        for entry in args.stage_make_arg:
+            stage, _, argument = entry.partition(":")
+            if stage not in BRANCH_STAGES or "=" not in argument:
+                raise SystemExit(f"error: --stage-make-arg {entry!r} is not BRANCH_STAGE:VAR=VALUE")
+            self.stage_make_arguments.setdefault(stage, []).append(argument)
         for entry in args.stage_input:
             stage, _, name = entry.partition("=")
             if not name:
@@ -112,6 +118,8 @@ class Flow:
         digest.update(f"{name}\0{extra}\0{self.base_digest()}\0".encode())
         for path in sorted(self.stage_inputs.get(name, [])):
             digest.update(f"{path}:{file_hash(path)}\0".encode())
+        for argument in sorted(self.stage_make_arguments.get(name, [])):
+            digest.update(f"make:{argument}\0".encode())
         if upstream is not None:
             digest.update(json.dumps(upstream["outputs"], sort_keys=True).encode())
         digest = digest.hexdigest()
@@ -148,8 +156,9 @@ class Flow:
             raise Stop
         return record
 
-    def run_make(self, variant, targets):
-        command = self.make_command(variant) + targets
+    def run_make(self, variant, targets, stage=None):
+        command = (self.make_command(variant) + self.stage_make_arguments.get(stage, [])
+                   + targets)
         print("+ " + " ".join(shlex.quote(part) for part in command), flush=True)
         subprocess.run(command, check=True)
 
@@ -208,17 +217,18 @@ class Flow:
         record = self.stage(name, "detail_place", record, detail_place,
                             ["3_place.odb", "3_place.sdc"], after_dp or "")
         record = self.stage(name, "cts", record,
-                            lambda: self.run_make(name, ["do-4_1_cts", "do-4_cts"]),
+                            lambda: self.run_make(name, ["do-4_1_cts", "do-4_cts"], "cts"),
                             ["4_cts.odb", "4_cts.sdc"])
         record = self.stage(name, "global_route", record,
-                            lambda: self.run_make(name, ["do-5_1_grt"]),
+                            lambda: self.run_make(name, ["do-5_1_grt"], "global_route"),
                             ["5_1_grt.odb"])
         record = self.stage(name, "detail_route", record,
                             lambda: self.run_make(name, ["do-5_2_route", "do-5_3_fillcell",
-                                                         "do-5_route", "do-5_route.sdc"]),
+                                                         "do-5_route", "do-5_route.sdc"],
+                                                  "detail_route"),
                             ["5_route.odb", "5_route.sdc"])
         record = self.stage(name, "final", record,
-                            lambda: self.run_make(name, ["do-finish", "do-gds"]),
+                            lambda: self.run_make(name, ["do-finish", "do-gds"], "final"),
                             ["6_final.odb", "6_final.gds", "6_final.v", "6_final.sdc"])
         self.report(name)
 
@@ -245,6 +255,8 @@ def main(argv):
     parser.add_argument("--input", action="append", default=[], help="file whose content every stage depends on")
     parser.add_argument("--stage-input", action="append", default=[],
                         help="STAGE=FILE, a file whose content that stage depends on")
+    parser.add_argument("--stage-make-arg", action="append", default=[],
+                        help="BRANCH_STAGE:VAR=VALUE, an ORFS argument of that branch stage alone")
     parser.add_argument("--name", help="branch name, used as FLOW_VARIANT")
     parser.add_argument("--at-gp", help="shell command that edits the global placement database")
     parser.add_argument("--after-dp", help="shell command that edits the detailed placement database")

@@ -40,13 +40,22 @@ RTL_FILES := $(CASE_DIR)/rtl/files.f \
 # list is repeated here with the flops that have no scan twin.
 DONT_USE  := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*
 
+# In the fakeram7 views, the M4 supply rails start 24 nm from the signal pins
+# on the left edge, and a few shorts at those pins never clear: the reduced
+# block's router spent 60 of its 64 iterations and two of its 2.2 hours on the
+# last two or three. Both branches stop after the same number of iterations, and
+# what is left counts in their DRC figures.
+DRT_ITERATIONS ?= 16
+
 FLOW_ARGS = --config $(FLOW_DIR)/config.mk --design vector_unit \
             --make-arg "DONT_USE_CELLS=$(DONT_USE)" \
             $(foreach file,$(RTL_FILES) $(FLOW_DIR)/vector_unit.sdc,--stage-input synth=$(file)) \
             $(foreach file,pins.tcl macros.tcl scan_ready.tcl dont_touch.txt, \
               --stage-input floorplan=$(FLOW_DIR)/$(file)) \
-            $(foreach file,pre_cts.tcl post_cts.tcl vector_unit.sdc,--stage-input cts=$(FLOW_DIR)/$(file))
-FULL      = --work $(REPO_DIR)/build/vector_unit --cores 8 $(FLOW_ARGS)
+            $(foreach file,pre_cts.tcl post_cts.tcl true_clock_means.tcl vector_unit.sdc,--stage-input cts=$(FLOW_DIR)/$(file)) \
+            --stage-make-arg detail_route:DETAILED_ROUTE_END_ITERATION=$(DRT_ITERATIONS)
+FULL_CORES ?= 8
+FULL      = --work $(REPO_DIR)/build/vector_unit --cores $(FULL_CORES) $(FLOW_ARGS)
 REDUCED   = --work $(REPO_DIR)/build/vector_unit_reduced --cores 4 --make-arg LANES=2 $(FLOW_ARGS)
 
 .PHONY: start start-reduced placed-timing placed-timing-reduced

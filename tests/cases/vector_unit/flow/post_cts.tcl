@@ -1,4 +1,5 @@
 set block [ord::get_db_block]
+set ::post_cts_dir [file dirname [file normalize [info script]]]
 
 # SRAM CLOCK PINS ON THE REGISTER TREE
 foreach {name flops} $::sram_clocks {
@@ -19,21 +20,105 @@ foreach {name flops} $::sram_clocks {
   utl::report "post_cts: $name/clk on [[$best getNet] getName]"
 }
 
+# FLOW VIEW OF THE HALF-RATE CLOCK
+# With both corners loaded, OpenSTA takes the half-rate clock's source path
+# (clk port, core mux, divider, its inverter and the half-rate mux) from the
+# slow corner at the fast one too, and its tree below the mux from neither
+# corner. After the tree of the first full-size run, the fast view put a
+# half-rate register 268 ps later than a session with the fast corner alone,
+# and hold repair padded about 5,000 crossing paths for hours. Sign-off loads
+# one corner at a time and does not see that lag.
+#
+# The repair steps therefore see clk_half as a clock of its own on the mux
+# output, with the source latency that makes its mean arrival at the fast
+# corner equal to sign-off's. true_clock_means.tcl measures that mean in a
+# session of each corner alone. The fast corner binds hold, and the crossing
+# paths have over 450 ps of setup slack at the slow corner, where this view
+# puts the half-rate registers about 200 ps early. Sign-off reads the block's
+# SDC, where clk_half stays a generated clock.
+set ::half_rate_source_latency 0.0
+
+proc source_flow_sdc {} {
+  set stream [open $::env(BLOCK_SDC)]
+  set text [read $stream]
+  close $stream
+  set generated "create_generated_clock -name clk_half -source \[get_ports clk\] -divide_by 2 \\\n  \[get_pins u_clkmux_half/Y\]"
+  set first [string first $generated $text]
+  if {$first < 0 || $first != [string last $generated $text]} {
+    error "post_cts: the half-rate clock's definition is not in $::env(BLOCK_SDC) exactly once"
+  }
+  set primary "create_clock -name clk_half -period \$half_period \[get_pins u_clkmux_half/Y\]
+set_clock_latency -source $::half_rate_source_latency \[get_clocks clk_half\]"
+  set flow_sdc $::env(RESULTS_DIR)/4_1_cts.flow_view.sdc
+  set stream [open $flow_sdc w]
+  puts $stream [string map [list $generated $primary] $text]
+  close $stream
+  # The generated clocks go before the first reading, while no input delay
+  # refers to a pin of theirs yet.
+  if {![info exists ::flow_view_read]} {
+    delete_generated_clock [get_clocks clk_half_out]
+    delete_generated_clock [get_clocks clk_half]
+    set ::flow_view_read 1
+  }
+  uplevel #0 [list source $flow_sdc]
+}
+
+proc true_clock_means {block} {
+  set odb 4_1_cts.true_means.odb
+  write_db $::env(RESULTS_DIR)/$odb
+  set corners $::env(CORNERS)
+  set pipes {}
+  foreach corner {fast slow} {
+    set ::env(CORNERS) $corner
+    set ::env(TRUE_MEANS_ODB) $odb
+    lappend pipes $corner [open "|$::env(OPENROAD_EXE) -no_splash -exit $::post_cts_dir/true_clock_means.tcl 2>@1"]
+  }
+  set ::env(CORNERS) $corners
+  set means {}
+  foreach {corner pipe} $pipes {
+    set text [read $pipe]
+    close $pipe
+    if {![regexp "TRUE_MEANS $corner (\\S+) (\\S+)" $text -> core half]} {
+      error "post_cts: true_clock_means.tcl printed no means for $corner:\n$text"
+    }
+    dict set means $corner [list $core $half]
+  }
+  file delete $::env(RESULTS_DIR)/$odb
+  return $means
+}
+
+# Calibrates the source latency against sign-off's mean at the fast corner and
+# returns the view's lag of the half-rate tree at the fast corner.
+proc calibrate_flow_view {block} {
+  set means [true_clock_means $block]
+  set ::half_rate_source_latency 0.0
+  source_flow_sdc
+  estimate_parasitics -placement
+  lassign [dict get $means fast] true_core true_half
+  set ::half_rate_source_latency [format %.1f [expr {$true_half - [mean_clock_arrival clk_half fast]}]]
+  source_flow_sdc
+  estimate_parasitics -placement
+  foreach corner {fast slow} {
+    lassign [dict get $means $corner] true_core true_half
+    utl::report [format "post_cts: %s corner: half-rate tree %.0f ps behind the core tree at sign-off, %.0f ps in the flow view" \
+      $corner [expr {$true_half - $true_core}] \
+      [expr {[mean_clock_arrival clk_half $corner] - [mean_clock_arrival clk $corner]}]]
+  }
+  utl::report "post_cts: flow view source latency of clk_half $::half_rate_source_latency ps"
+  return [expr {[mean_clock_arrival clk_half fast] - [mean_clock_arrival clk fast]}]
+}
+
 # CORE AND HALF-RATE TREES BALANCED
 # The half-rate clock comes out of the divider and its mux, so its registers
 # were clocked about 300 ps after the core registers at the fast corner, and
 # hold repair ran out of buffers on the crossing paths (RSZ-0060). The divider
 # is clocked from the root of the core tree now, and buffers at that root
-# delay the rest of the core tree.
-#
-# With both corners loaded, OpenSTA takes the half-rate clock's path up to the
-# mux from the slow corner at the fast one too, which adds about 150 ps of lag
-# that sign-off does not see. The repair steps act on that view, so the trees
-# are balanced on it to within 100 ps. The core tree then ends up about 80 ps
-# later than the half-rate tree at the slow corner, where the half-to-core
-# paths are long.
+# delay the rest of the core tree. They stop once the half-rate tree is 50 ps
+# ahead at the fast corner: thousands of core-to-half paths are short, and a
+# few half-to-core paths take the hold buffers instead. In the first full-size
+# run, 21 buffers gave that lag and left the worst crossing hold slack at
+# +19 ps (core to half) and -10 ps (half to core) at the fast corner alone.
 set ::clock_tree_built 1
-source $::env(BLOCK_SDC)
 set root_net [[[$block findInst u_clkmux_core] findITerm Y] getNet]
 set divider [$block findInst {div2_q$_SDFF_PP0_}]
 if {$divider eq "NULL"} {
@@ -65,8 +150,8 @@ proc add_balance_buffer {block root_net loads location} {
 # The first buffer drives the tree's root and the others one buffer input
 # each, so the step is measured on the second and the count worked out from
 # it, in rounds until the lag is within the target.
-set target 100
-set lag [half_rate_lag]
+set target -50
+set lag [calibrate_flow_view $block]
 set stages 0
 set step 0
 while {$lag > $target && $stages < 80} {
@@ -82,7 +167,10 @@ while {$lag > $target && $stages < 80} {
     error "post_cts: balance buffers do not delay the core tree"
   }
 }
-utl::report "post_cts: $stages balance buffers, half-rate tree [format %.0f $lag] ps behind at the fast corner"
+# The core mux drives the first balance buffer now, so the source path is
+# measured again.
+set lag [calibrate_flow_view $block]
+utl::report "post_cts: $stages balance buffers, half-rate tree [format %.0f [expr {-$lag}]] ps ahead at the fast corner"
 
 # FORWARDED CLOCK FROM A LEAF
 # clk_half_out left from the half-rate mux, ahead of the tree, so the result
@@ -107,7 +195,7 @@ utl::report "post_cts: clk_half_out from [$best getName]"
 # REPAIR AGAINST THE BUILT TREE
 # The SDC is read again with the tree in place, so that port delays count
 # from the mean clock arrival at the registers.
-source $::env(BLOCK_SDC)
+source_flow_sdc
 estimate_parasitics -placement
 
 # The platform bars the HB delay cells with its *xp* pattern. They are freed
