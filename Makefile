@@ -4,18 +4,12 @@ PYTEST  = $(PYTHON) -m pytest -q -p no:cacheprovider
 .PHONY: ci test tiny tools reduced faults full
 
 # Every target runs even when an earlier one fails, so that one CI run shows
-# every failure. The planted faults read the reduced start, so they come last.
-CI_TARGETS = test tiny tools reduced faults
+# every failure. tests/ci_schedule.sh runs the tiny block and the judging
+# tools beside the reduced vector unit, and the planted faults, which read the
+# reduced start, last.
 
 ci:
-	@failed=""; \
-	for target in $(CI_TARGETS); do \
-	  begin=$$(date +%s); \
-	  $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
-	  echo "ci: $$target took $$(( $$(date +%s) - begin )) s"; \
-	done; \
-	if [ -n "$$failed" ]; then echo "ci: FAIL in$$failed"; exit 1; fi; \
-	echo "ci: PASS"
+	@tests/ci_schedule.sh
 
 # UNIT AND DEVELOPER TESTS
 # The two folders hold test files of the same name, so pytest runs them apart.

@@ -237,7 +237,9 @@ on the left edge. On the reduced block, two or three shorts at those pins
 never cleared, and the router spent 60 of its 64 iterations and two of its
 2.2 hours on them. Every branch's detailed routing stops after 16 iterations
 (``DRT_ITERATIONS`` in the block's Makefile, passed to that stage alone), and
-what is left counts in the branch's DRC figures.
+what is left counts in the branch's DRC figures. A flat full-size block takes
+15 to 19 GB in detailed routing, so the branches of one work folder route one
+at a time (``--serial-stage``), with 12 cores each.
 
 Constraints
 -----------
@@ -546,8 +548,16 @@ target                                       does
 ``placed-timing``, ``placed-timing-reduced`` ideal-clock timing and size of the start
 ``stock``, ``stock-reduced``                 the stock baseline branch to the final
                                              database and GDS
+``tool``                                     the tool branch on ``scan_full.toml``
+``stockspec``, ``stockspec-reduced``         the tool on the stock branch's own chains
+``full``                                     the start and all three branches
+                                             (``FULL_CORES`` cores each, default 8)
 ``judge-stock``                              ``signoff`` timing, layout and logic of the
                                              stock branch, into ``build/signoff/stock``
+``judge-tool``, ``judge-stockspec``          the same into ``build/signoff/<branch>``,
+                                             then the chain checker and the shift
+                                             test on the final netlist
+``measure``                                  routed scan length of the three branches
 ``branch NAME= AT_GP= [AFTER_DP=]``          any other branch from the same start
 ``picture ODB= PNG=``                        a small placement picture for a run record
 ============================================ ==========================================

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import fcntl
 import hashlib
 import json
 import os
@@ -67,6 +68,7 @@ class Flow:
         self.inputs = sorted(Path(name).resolve() for name in args.input)
         self.stage_inputs = {}
         self.stage_make_arguments = {}
+        self.serial_stages = set(args.serial_stage)
         for entry in args.stage_make_arg:
             stage, _, argument = entry.partition(":")
             if stage not in BRANCH_STAGES or "=" not in argument:
@@ -119,7 +121,8 @@ class Flow:
         for path in sorted(self.stage_inputs.get(name, [])):
             digest.update(f"{path}:{file_hash(path)}\0".encode())
         for argument in sorted(self.stage_make_arguments.get(name, [])):
-            digest.update(f"make:{argument}\0".encode())
+            if argument.split("=", 1)[0] not in NEUTRAL_ARGUMENTS:
+                digest.update(f"make:{argument}\0".encode())
         if upstream is not None:
             digest.update(json.dumps(upstream["outputs"], sort_keys=True).encode())
         digest = digest.hexdigest()
@@ -137,9 +140,20 @@ class Flow:
                 return record
 
         stamp.unlink(missing_ok=True)
+        lock = None
+        if name in self.serial_stages:
+            # one branch at a time in this work folder
+            (self.work / "locks").mkdir(parents=True, exist_ok=True)
+            lock = open(self.work / "locks" / f"{name}.lock", "w")
+            print(f"[{variant}] {name}: waiting for the other branches' {name}", flush=True)
+            fcntl.flock(lock, fcntl.LOCK_EX)
         print(f"[{variant}] {name}: running", flush=True)
         begin = time.time()
-        recipe()
+        try:
+            recipe()
+        finally:
+            if lock is not None:
+                lock.close()
         seconds = time.time() - begin
         hashes = {}
         for output in outputs:
@@ -257,6 +271,8 @@ def main(argv):
                         help="STAGE=FILE, a file whose content that stage depends on")
     parser.add_argument("--stage-make-arg", action="append", default=[],
                         help="BRANCH_STAGE:VAR=VALUE, an ORFS argument of that branch stage alone")
+    parser.add_argument("--serial-stage", action="append", default=[], choices=BRANCH_STAGES,
+                        help="a branch stage that only one branch of the work folder runs at a time")
     parser.add_argument("--name", help="branch name, used as FLOW_VARIANT")
     parser.add_argument("--at-gp", help="shell command that edits the global placement database")
     parser.add_argument("--after-dp", help="shell command that edits the detailed placement database")

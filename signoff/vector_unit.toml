@@ -67,6 +67,20 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after global placement, and scan_out is tied low in the RTL"
 
+# RESET SYNCHRONIZERS
+# Each raw reset clears its own two-flop synchronizer and reaches nothing else.
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_rst_sync.meta_q", "u_core_rst_sync.sync_rst_n"]
+reason = "the core reset pin clears the core domain's two-flop reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["half_rst_n"]
+to = ["u_half_rst_sync.meta_q", "u_half_rst_sync.sync_rst_n"]
+reason = "the half-rate reset pin clears the half-rate domain's two-flop reset synchronizer"
+
 # SRAMS
 [[macro]]
 name = "fakeram7_256x32"

@@ -7,3 +7,16 @@ gds = "build/$work/results/asap7/vector_unit/tool/6_final.gds"
 what = "latch"
 names = ["*lockup*"]
 reason = "lockup latches (DLLx1, DHLx1) join chain runs of different shift clocks"
+
+# SPARE SCAN PAIRS
+# The pin plan has 20 scan pairs for the stock stitcher; the specification
+# uses 16, and the block's scan preparation leaves the others open.
+[[allow]]
+what = "unread_input"
+names = ["scan_in[8]", "scan_in[9]", "scan_in[18]", "scan_in[19]"]
+reason = "spare scan-in ports that the specification does not use"
+
+[[allow]]
+what = "undriven"
+names = ["scan_out[8]", "scan_out[9]", "scan_out[18]", "scan_out[19]"]
+reason = "spare scan-out ports that the specification does not use"

@@ -109,3 +109,42 @@ def test_changed_input_content_reruns_but_touch_does_not(tmp_path, monkeypatch):
     assert calls == ["cts", "cts"]
     stamp = json.loads(flow.stamp_path("b", "cts").read_text())
     assert stamp["stage"] == "cts"
+
+
+
+def run_two_branches(flow):
+    """Runs detail_route on branches a and b at once; returns their (begin, end) spans."""
+    import threading
+    import time
+
+    spans = {}
+
+    def branch(variant):
+        results = flow.results(variant)
+        results.mkdir(parents=True, exist_ok=True)
+
+        def recipe():
+            begin = time.monotonic()
+            time.sleep(0.5)
+            (results / "out.txt").write_text(variant)
+            spans[variant] = (begin, time.monotonic())
+
+        flow.stage(variant, "detail_route", None, recipe, ["out.txt"])
+
+    threads = [threading.Thread(target=branch, args=(name,)) for name in ("a", "b")]
+    for thread in threads:
+        thread.start()
+    for thread in threads:
+        thread.join()
+    return sorted(spans.values())
+
+
+def test_serial_stage_runs_one_branch_at_a_time(tmp_path, monkeypatch):
+    flow = make_flow(tmp_path, monkeypatch, "--serial-stage", "detail_route")
+    first, second = run_two_branches(flow)
+    assert second[0] >= first[1]
+
+
+def test_unserialized_stages_overlap(tmp_path, monkeypatch):
+    first, second = run_two_branches(make_flow(tmp_path, monkeypatch))
+    assert second[0] < first[1]

@@ -47,13 +47,18 @@ DONT_USE  := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*
 # what is left counts in their DRC figures.
 DRT_ITERATIONS ?= 16
 
+# A flat full-size block takes 15 to 19 GB in detailed routing, so branches
+# that share a work folder route one at a time, with more cores each.
+DRT_CORES ?= 12
+
 FLOW_ARGS = --config $(FLOW_DIR)/config.mk --design vector_unit \
             --make-arg "DONT_USE_CELLS=$(DONT_USE)" \
             $(foreach file,$(RTL_FILES) $(FLOW_DIR)/vector_unit.sdc,--stage-input synth=$(file)) \
             $(foreach file,pins.tcl macros.tcl scan_ready.tcl dont_touch.txt, \
               --stage-input floorplan=$(FLOW_DIR)/$(file)) \
             $(foreach file,pre_cts.tcl post_cts.tcl true_clock_means.tcl vector_unit.sdc,--stage-input cts=$(FLOW_DIR)/$(file)) \
-            --stage-make-arg detail_route:DETAILED_ROUTE_END_ITERATION=$(DRT_ITERATIONS)
+            --stage-make-arg detail_route:DETAILED_ROUTE_END_ITERATION=$(DRT_ITERATIONS) \
+            --serial-stage detail_route --stage-make-arg detail_route:NUM_CORES=$(DRT_CORES)
 FULL_CORES ?= 8
 FULL      = --work $(REPO_DIR)/build/vector_unit --cores $(FULL_CORES) $(FLOW_ARGS)
 REDUCED   = --work $(REPO_DIR)/build/vector_unit_reduced --cores 4 --make-arg LANES=2 $(FLOW_ARGS)
@@ -80,10 +85,10 @@ STOCK_SCRIPTS = $(foreach file,stock_branch.sh stock_stitch.tcl stock_chains.py 
                   liberty_test_cells.py,--stage-input stitch_gp=$(REPO_DIR)/flow/$(file))
 STOCK_PORTS   = 'p0=scan_in[{}],scan_out[{}]' 'p1=scan_in[1{}],scan_out[1{}]'
 
-.PHONY: stock stock-reduced judge-stock branch picture
+.PHONY: stock stock-reduced branch picture
 
 stock:
-	$(STAGES) branch $(FULL) --name stock $(STOCK_SCRIPTS) \
+	$(STAGES) branch $(FULL) --name stock $(STOCK_SCRIPTS) $(if $(STOCK_UNTIL),--until $(STOCK_UNTIL)) \
 	  --stage-input stitch_gp=$(CASE_DIR)/scan_full.toml \
 	  --at-gp "$(REPO_DIR)/flow/stock_branch.sh $(CASE_DIR)/scan_full.toml $(STOCK_PORTS)"
 
@@ -91,10 +96,6 @@ stock-reduced:
 	$(STAGES) branch $(REDUCED) --name stock $(STOCK_SCRIPTS) \
 	  --stage-input stitch_gp=$(CASE_DIR)/scan_reduced.toml \
 	  --at-gp "$(REPO_DIR)/flow/stock_branch.sh $(CASE_DIR)/scan_reduced.toml $(STOCK_PORTS)"
-
-judge-stock:
-	cd $(REPO_DIR) && signoff run signoff/vector_unit.toml -D branch=stock \
-	  --only timing,layout,logic --out build/signoff/stock
 
 # ANY OTHER BRANCH
 # make branch NAME=tool AT_GP='command' [AFTER_DP='command']. The commands
@@ -239,29 +240,51 @@ tool:
 	  --after-dp "$(REPO_DIR)/flow/hodden_branch.sh restitch $(TOOL_ARGS)"
 
 # EVERY FULL-SIZE RESULT
-# The stock and tool branches run side by side (about 15 GB each); the third
-# branch needs the stock branch's stitch, so it follows.
+# The third branch needs the stock branch's stitch, so that comes first, and
+# then the three branches run side by side, apart from detailed routing.
 full:
 	$(STAGES) start $(FULL)
-	$(MAKE) -j 2 stock tool
-	$(MAKE) stockspec
+	$(MAKE) stock STOCK_UNTIL=stitch_gp
+	$(MAKE) -j 3 stock tool stockspec
 
 # JUDGING THE FULL-SIZE BRANCHES
-# Each tool in a fresh process on the final database: sign-off, the chain
-# checker, the shift test and the routed scan length.
-JUDGE_LIBERTY = $(CI_LIBERTY)
-JUDGE_DIR     = $(REPO_DIR)/build/vector_unit/judge
+# Each tool in a fresh process on the final database: sign-off (timing,
+# layout and logic, in build/signoff/BRANCH), and for the two hodden branches
+# the chain checker and the shift test on the final netlist.
+JUDGE_LIBERTY  = $(CI_LIBERTY)
+JUDGE_DIR      = $(REPO_DIR)/build/vector_unit/judge
+FINAL          = $(REPO_DIR)/build/vector_unit/results/asap7/vector_unit
+SPEC_tool      = $(CASE_DIR)/scan_full.toml
+SPEC_stockspec = $(FINAL)/stockspec/stockspec.toml
 
-.PHONY: judge-tool measure
+.PHONY: judge-stock judge-tool judge-stockspec signoff-stock signoff-tool signoff-stockspec \
+        chains-tool chains-stockspec measure
 
-judge-tool:
-	cd $(REPO_DIR) && signoff run signoff/vector_unit.toml -D branch=tool \
-	  --only timing,layout,logic --out build/signoff/tool
-	python3 $(REPO_DIR)/tools/chaincheck/chaincheck.py \
-	  --db $(REPO_DIR)/build/vector_unit/results/asap7/vector_unit/tool/6_final.odb \
-	  --liberty $(JUDGE_LIBERTY) --sdc $(FLOW_DIR)/test_mode.sdc --spec $(CASE_DIR)/scan_full.toml \
-	  --scandef $(REPO_DIR)/build/vector_unit/results/asap7/vector_unit/tool/hodden_restitch/scan.def \
-	  --out $(JUDGE_DIR)/tool/chaincheck
+judge-stock: signoff-stock
+judge-tool: signoff-tool chains-tool
+judge-stockspec: signoff-stockspec chains-stockspec
+
+signoff-stock signoff-tool signoff-stockspec: signoff-%:
+	cd $(REPO_DIR) && signoff run signoff/vector_unit.toml -D branch=$* \
+	  --only timing,layout,logic --out build/signoff/$*
+
+chains-tool chains-stockspec: chains-%:
+	test -f $(FINAL)/$*/6_final.odb || { echo "chains: $* has no final database"; exit 1; }
+	rm -rf $(JUDGE_DIR)/$*/chaincheck $(JUDGE_DIR)/$*/shifttest
+	mkdir -p $(JUDGE_DIR)/$*
+	env JUDGE_DB=$(FINAL)/$*/6_final.odb JUDGE_VERILOG=$(JUDGE_DIR)/$*/6_final.v \
+	  openroad -no_init -no_splash -exit $(REPO_DIR)/tests/tools/write_netlist.tcl
+	test -s $(JUDGE_DIR)/$*/6_final.v
+	python3 $(REPO_DIR)/tools/chaincheck/chaincheck.py --db $(FINAL)/$*/6_final.odb \
+	  --liberty $(JUDGE_LIBERTY) --sdc $(FLOW_DIR)/test_mode.sdc --spec $(SPEC_$*) \
+	  --scandef $(FINAL)/$*/hodden_restitch/scan.def --out $(JUDGE_DIR)/$*/chaincheck \
+	  2>&1 | tee $(JUDGE_DIR)/$*/chaincheck.log
+	test "$$(tail -1 $(JUDGE_DIR)/$*/chaincheck.log)" = "CHAINCHECK PASS"
+	python3 $(REPO_DIR)/tools/shifttest/shifttest.py --netlist $(JUDGE_DIR)/$*/6_final.v \
+	  --liberty $(JUDGE_LIBERTY) --spec $(SPEC_$*) \
+	  --scandef $(FINAL)/$*/hodden_restitch/scan.def --out $(JUDGE_DIR)/$*/shifttest \
+	  2>&1 | tee $(JUDGE_DIR)/$*/shifttest.log
+	test "$$(tail -1 $(JUDGE_DIR)/$*/shifttest.log)" = "SHIFT PASS"
 
 # Routed scan length of the three branches; a missing final database fails.
 # The stock chains end on ports that scan_full.toml does not list, so the

@@ -27,12 +27,15 @@ Exit status is 0 on success, 1 when `check` finds a fault, 2 for bad input
 ## Tests
 
 The test command is `make ci`, which `.ci/run` calls after installing pytest
-and the package into `build/venv`. It runs:
+and the package into `build/venv`. It runs these targets through
+`tests/ci_schedule.sh`, which runs `tiny` and `tools` one after the other
+beside `reduced` and keeps each target's log in `build/ci/`:
 
 | target | what |
 |---|---|
-| `make test` | developer tests (`tests/dev`) and the tests written from the specification (`tests/unit`) |
+| `make test` | developer tests (`tests/dev`), the tests written from the specification (`tests/unit`) and the flow scripts' tests (`tests/flow`) |
 | `make tiny` | the tiny block through placement and routing, the Tcl layer's tests and the integration tests |
+| `make tools` | the judging tools' own tests, and the tiny block stitched by hodden and judged by them |
 | `make reduced` | the reduced vector unit through placement, stitch, detailed placement, restitch, the independent chain checker and the shift test |
 | `make faults` | the planted faults of `tests/faults/table.csv`, each of which a check must catch |
 
@@ -147,14 +150,42 @@ Test blocks and tests:
   tree onwards, because the tree builder and hold repair stop on them
   (ODB-0370, RSZ-3009); they keep their place and master through the
   stitcher's passes only.
-- The half-rate clock leaves its inverting mux 320 ps after the core tree at
-  the fast corner, so the flow clocks the divider from the core tree's root
-  and delays the rest of the core tree with 26 buffers; the result port is
-  timed in the flow against the half-rate registers and in sign-off against
-  the forwarded clock.
-- The full-size repair after the clock tree runs for hours (ORFS's default
-  `TNS_END_PERCENT` of 100, kept because the stock repair must not be
-  weakened), which puts a full-size branch past one session.
+- The half-rate clock leaves its inverting mux about 200 ps (fast corner)
+  to 400 ps (slow) after the clock port, so the flow clocks the divider from
+  the core tree's root and delays the rest of the core tree with about 25
+  buffers; the result port is timed in the flow against the half-rate
+  registers and in sign-off against the forwarded clock.
+- With both corners loaded, OpenSTA clocks the half-rate registers up to
+  268 ps late at the fast corner, so the flow's repair steps see `clk_half`
+  as a clock on the mux output with a source latency calibrated to the fast
+  corner (`doc/vector_unit_flow.rst`, the flow's view of the half-rate
+  clock). That view puts the half-rate registers about 220 ps early at the
+  slow corner, so the flow cannot see a core-to-half hold miss there; only
+  sign-off can.
+- The full-size repair after the clock tree takes about three hours a branch
+  with three branches side by side (1,288 setup endpoints at about 6.7 a
+  minute, ORFS's default `TNS_END_PERCENT` of 100, kept because the stock
+  repair must not be weakened), which puts a full-size branch past one
+  session.
+- Detailed routing stops after 16 iterations on every branch, because shorts
+  at the fakeram7 pins never clear; what is left counts in the DRC figures.
+- Neither branch buffers its scan ports: the scan preparation leaves them
+  open, and both stitchers join them straight to flops and latches.
+  `signoff`'s electrical check failed 20 scan ports on the reduced stock
+  specification branch. Buffering them after each stitch is planned; it would
+  rerun every branch from its stitch.
+- The scan preparation frees every scan output, so the four spare pairs that
+  the tool branch leaves unused stay unread and undriven. The tool branch's
+  `signoff` configuration lists them under `[[allow]]`, but an undriven
+  output with an output delay still fails the `constrained` check. Tying the
+  spare outputs low is planned with the port buffers.
+- In shift mode `signoff` finds an output hold miss at `clk_half_out` (250 ps
+  at the slow corner on the reduced block). The test-mode SDC times that port
+  as an output that the tester holds, on the shift clock, while in shift mode
+  it carries the inverted shift clock itself. Changing the test-mode SDC
+  would rerun both stitches, since the stitcher reads it.
+- `signoff` on a reduced final database fails its `rtl`, `power` and `ir`
+  checks by construction, because the bench and RTL are the full size.
 - The vector unit's divider flop `div2_q` was a scan flop, and the tree hook
   clocks it from the core tree's root, about 600 ps ahead of the core leaves.
   The hop out of it failed hold by about 600 ps and stalled the first tool
