@@ -268,23 +268,26 @@ signoff-stock signoff-tool signoff-stockspec: signoff-%:
 	cd $(REPO_DIR) && signoff run signoff/vector_unit.toml -D branch=$* \
 	  --only timing,layout,logic --out build/signoff/$*
 
+# JUDGE_STAGE=3_place judges the restitched database before the tree instead.
+JUDGE_STAGE ?= 6_final
+
 chains-tool chains-stockspec: chains-%:
-	test -f $(FINAL)/$*/6_final.odb || { echo "chains: $* has no final database"; exit 1; }
-	rm -rf $(JUDGE_DIR)/$*/chaincheck $(JUDGE_DIR)/$*/shifttest
-	mkdir -p $(JUDGE_DIR)/$*
-	env JUDGE_DB=$(FINAL)/$*/6_final.odb JUDGE_VERILOG=$(JUDGE_DIR)/$*/6_final.v \
+	test -f $(FINAL)/$*/$(JUDGE_STAGE).odb || { echo "chains: $* has no $(JUDGE_STAGE) database"; exit 1; }
+	rm -rf $(JUDGE_DIR)/$*/$(JUDGE_STAGE)
+	mkdir -p $(JUDGE_DIR)/$*/$(JUDGE_STAGE)
+	env JUDGE_DB=$(FINAL)/$*/$(JUDGE_STAGE).odb JUDGE_VERILOG=$(JUDGE_DIR)/$*/$(JUDGE_STAGE)/netlist.v \
 	  openroad -no_init -no_splash -exit $(REPO_DIR)/tests/tools/write_netlist.tcl
-	test -s $(JUDGE_DIR)/$*/6_final.v
-	python3 $(REPO_DIR)/tools/chaincheck/chaincheck.py --db $(FINAL)/$*/6_final.odb \
+	test -s $(JUDGE_DIR)/$*/$(JUDGE_STAGE)/netlist.v
+	python3 $(REPO_DIR)/tools/chaincheck/chaincheck.py --db $(FINAL)/$*/$(JUDGE_STAGE).odb \
 	  --liberty $(JUDGE_LIBERTY) --sdc $(FLOW_DIR)/test_mode.sdc --spec $(SPEC_$*) \
-	  --scandef $(FINAL)/$*/hodden_restitch/scan.def --out $(JUDGE_DIR)/$*/chaincheck \
-	  2>&1 | tee $(JUDGE_DIR)/$*/chaincheck.log
-	test "$$(tail -1 $(JUDGE_DIR)/$*/chaincheck.log)" = "CHAINCHECK PASS"
-	python3 $(REPO_DIR)/tools/shifttest/shifttest.py --netlist $(JUDGE_DIR)/$*/6_final.v \
+	  --scandef $(FINAL)/$*/hodden_restitch/scan.def --out $(JUDGE_DIR)/$*/$(JUDGE_STAGE)/chaincheck \
+	  2>&1 | tee $(JUDGE_DIR)/$*/$(JUDGE_STAGE)/chaincheck.log
+	test "$$(tail -1 $(JUDGE_DIR)/$*/$(JUDGE_STAGE)/chaincheck.log)" = "CHAINCHECK PASS"
+	python3 $(REPO_DIR)/tools/shifttest/shifttest.py --netlist $(JUDGE_DIR)/$*/$(JUDGE_STAGE)/netlist.v \
 	  --liberty $(JUDGE_LIBERTY) --spec $(SPEC_$*) \
-	  --scandef $(FINAL)/$*/hodden_restitch/scan.def --out $(JUDGE_DIR)/$*/shifttest \
-	  2>&1 | tee $(JUDGE_DIR)/$*/shifttest.log
-	test "$$(tail -1 $(JUDGE_DIR)/$*/shifttest.log)" = "SHIFT PASS"
+	  --scandef $(FINAL)/$*/hodden_restitch/scan.def --out $(JUDGE_DIR)/$*/$(JUDGE_STAGE)/shifttest \
+	  2>&1 | tee $(JUDGE_DIR)/$*/$(JUDGE_STAGE)/shifttest.log
+	test "$$(tail -1 $(JUDGE_DIR)/$*/$(JUDGE_STAGE)/shifttest.log)" = "SHIFT PASS"
 
 # Routed scan length of the three branches; a missing final database fails.
 # The stock chains end on ports that scan_full.toml does not list, so the

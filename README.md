@@ -60,9 +60,10 @@ branch has reached routing yet, so a bar with no figure has not been judged.
 | functional setup, hold and DRC no worse than the stock branch; added cell area within 2% | open | branches running | |
 | one stitching pass under 15 minutes on the vector unit | met | stitch 62 s, restitch 52 s (export included) | `runs/2026-12-21-vector-unit-tool-branch.md` |
 
-CI (`make ci` on a clean clone with an empty HOME) passed at commit
-`2da95c3` in 33 minutes on a loaded machine: test 46 s, tiny 422 s, tools 333 s,
-reduced 789 s and faults 403 s (5 planted faults caught, 2 listed as
+CI (`.ci/run` on a clean clone with an empty HOME) passed at commit
+`59d5de0` in 28 minutes, on a machine that was running three full-size
+repairs at the same time: test 58 s, tiny 485 s and tools 411 s beside
+reduced 1,007 s, then faults 585 s (5 planted faults caught, 2 listed as
 equivalent). That is over the 20 minutes aimed at.
 
 ## Known issues
@@ -80,7 +81,8 @@ Parts not built yet and bars not judged:
 - *open* The vector unit's branches are judged only as far as the figures in
   Status show; the functional equivalence, DRC and timing bars of the tool
   branch against the stock branch are not yet judged by `signoff`.
-- *open* CI takes longer than the 20 minutes aimed at (see Tests).
+- *open* CI takes longer than the 20 minutes aimed at (28 minutes on a
+  loaded machine, see Status).
 
 Tool:
 

@@ -44,6 +44,37 @@ full-size branch. The full-size run needs the pattern lookup fix of the
 commit that adds this record: with 7,503 exact names, partition assignment
 would have taken about two hours a pass.
 
+## Sign-off of the `stockspec` final database
+
+`signoff run signoff/vector_unit.toml -D branch=stockspec -D work=stockspec/vector_unit_reduced
+--only timing,layout,logic` was run later, at commit `a8321c3`, in 7 minutes.
+Equivalence (`equiv`), placement, the grid, macros, parasitics, clocks and the
+SDC passed. The RTL, bench and workload are the full size, so `rtl`, `power`
+and `ir` fail on a reduced database by construction. The other findings:
+
+```
+FAIL  structure    unread_input: scan_in[15] ... (14); undriven: scan_out[15] ... (14)
+FAIL  crossings    core_rst_n and half_rst_n to their reset synchronizers, not listed
+FAIL  electrical   port_buffers: 20 ports meet logic with no buffer or pad between
+FAIL  slack        hold/func/FF: -0.0358 ns, div2_q/QN to cmd_fifo_q[55]/SI
+                   setup/shift/SS: -0.1996 ns, scan_in[12] to u_result.stage_data_q[56]/SI
+                   output_hold/shift/SS: -0.2508 ns, scan_clk to clk_half_out
+FAIL  constrained  endpoints/func: 14 unconstrained: scan_out[15] ...
+FAIL  routing      2 shorts at fakeram7 pins (M4, M5)
+```
+
+The 14 scan ports that the reduced chains leave unused are open, so they are
+unread, undriven and unconstrained. The reset crossings are now listed in
+the block's `signoff` configuration. The hold miss comes from the divider as
+a scan flop, which this start still had. The scan ports have no buffer in
+either branch, and `clk_half_out` is timed in shift mode as an output that
+the tester holds (README, known issues). The shift-mode setup miss at
+`scan_in[12]` is on a chain whose first flop is a half-rate flop, which shift
+mode clocks on the falling edge of `scan_clk` (5 ns). The input delay takes
+4 ns of that, and the flow's hold repair, working on the two-corner view of
+that time, had put 15 buffers and delay cells (750 ps at the slow corner) on
+the input.
+
 Placement of the `stockspec` final database, scan flops coloured by the
 block's partitions:
 

@@ -1,0 +1,70 @@
+# Vector unit: three branches judged at detailed placement
+
+The start was rebuilt with the divider kept out of scan (recipe of commit
+`f843b44`, 7,498 scan flops), and the three full-size branches ran from it
+with the flow of commit `a8321c3` and the stitcher of commit `dd7a39d`:
+`make stock tool stockspec FULL_CORES=5` in `tests/cases/vector_unit`, side
+by side. The stock branch's stitch was unchanged, so only its tree stage ran
+again. The chain checker, the shift test and the scan length tool were run by
+hand on each branch's `3_place.odb` (`make chains-tool JUDGE_STAGE=3_place`,
+the same for `stockspec`).
+
+| figure | stock | stockspec | tool |
+|---|---|---|---|
+| chains | 20 | 20, the stock branch's own | 16, as specified |
+| lockup latches | 0 | 0 | 8 |
+| stitch, restitch | | 109 s, 78 s | 101 s, 96 s |
+| chain checker | | PASS, 7,478 hops | PASS, 7,482 hops, 8 latches |
+| shift test, random and walking patterns | | PASS, 20 chains | PASS, 16 chains |
+| Manhattan scan estimate at detailed placement | 18,036 um | 12,079 um | 12,080 um |
+
+The stock and `stockspec` figures are measured with the traced `stockspec.toml`
+for both, so they compare the same chains on the same start: at detailed
+placement the estimate is 33% below the stock stitcher's. That is not yet the
+bar, which is the routed length.
+
+```
+chain           partition     bits  maxbits  latches  parity  traced
+c8              p1             445      445        2       1  to scan-out
+c12             p1             484      500        0       0  to scan-out
+7482 flop-to-flop hops, 8 between clock source points, 8 latches judged; 49.6 s
+CHAINCHECK PASS
+64818 cells, 976 shift cycles; Verilator build 118.8 s, simulation 0.07 s
+SHIFT PASS
+```
+
+The hold repair after the tree was the reason the earlier full-size branches
+did not get past the tree: with both corners loaded, OpenSTA put the
+half-rate registers up to 268 ps late at the fast corner, and the stock
+branch's repair found 4,944 hold endpoints (worst -259 ps) and had brought
+TNS only from -79.6 to -56.1 ns after 2,290 buffers and about 90 minutes. The
+tree hook now gives the repair steps a view of `clk_half` that is calibrated
+to a fast-corner-only session. On each branch it logged:
+
+```
+post_cts: fast corner: half-rate tree 161 ps behind the core tree at sign-off, 177 ps in the flow view
+post_cts: slow corner: half-rate tree 342 ps behind the core tree at sign-off, 109 ps in the flow view
+post_cts: fast corner: half-rate tree -80 ps behind the core tree at sign-off, -68 ps in the flow view
+post_cts: slow corner: half-rate tree -95 ps behind the core tree at sign-off, -315 ps in the flow view
+post_cts: 24 balance buffers, half-rate tree 68 ps ahead at the fast corner   (stockspec)
+post_cts: 24 balance buffers, half-rate tree 66 ps ahead at the fast corner   (stock)
+post_cts: 25 balance buffers, half-rate tree 78 ps ahead at the fast corner   (tool)
+```
+
+On the stock branch's database before repair, the worst hold slack in the
+flow's view went from -259 ps to -68 ps at the fast corner, and hold TNS from
+-79.6 to -19.6 ns (trial of the hook on a copy of the branch).
+
+Setup repair after the tree then had 1,288 (stock), 1,250 (`stockspec`) and
+1,222 (tool) violating endpoints, worst -97 ps at the slow corner alone, on
+the lanes' accumulators. With three branches and a CI run on 15 cores the
+repair made 4 to 8 iterations a minute, where a branch needs about 1,300, so
+at that rate the tree stage takes three to five hours a branch. None had reached routing when this record was written.
+
+Not run: routing, the final databases, `signoff`, and the routed scan length
+of any full-size branch.
+
+Scan flops of the `stockspec` branch at detailed placement, by the block's
+partitions (p0 blue, p1 orange), SRAMs dark:
+
+![placement](2026-12-21-vector-unit-placed-branches.png)
