@@ -45,20 +45,23 @@ every branch from committed files, resuming from kept stage databases.
 ## Status
 
 Each figure names the run record (in `runs/`, which gives its commit) or the
-make target it comes from. The full-size stitch figures come from commit
-`4261f4b`, the reduced block's from CI at commit `30c72e2`. No full-size
-branch has reached routing yet, so a bar with no figure has not been judged.
+make target it comes from. The full-size figures come from the branches run
+with the flow of commit `a8321c3` and the stitcher of commit `dd7a39d`, on the
+start of commit `f843b44`, judged at detailed placement; the reduced block's
+come from CI. No full-size branch has reached routing yet (the repair after
+the tree takes three to five hours a branch), so no routed, sign-off or final
+figure exists at full size.
 
 | bar (vector unit) | state | figure | from |
 |---|---|---|---|
-| chains within MAXBITS, balanced where capacity allows, ORDERED intact | met on the reduced block; full size planned, not yet judged by the chain checker | full size: 16 chains, p0 8 x 473 bits (MAXBITS 520), p1 4 x 445 (MAXBITS 445, binding) and 3 x 484 + 483 (MAXBITS 500) | `runs/2026-12-21-vector-unit-tool-branch.md` |
-| every chain shifts in simulation of the final netlist | met on the reduced block after restitch; full size open | reduced: 4 chains, 0 mismatches | `make reduced` |
-| functional logic unchanged | open | `signoff` equivalence not run yet | |
+| chains within MAXBITS, balanced where capacity allows, ORDERED intact | met at detailed placement, full size and reduced; final database open | full size: 16 chains, p0 8 x 473 bits (MAXBITS 520), p1 4 x 445 (MAXBITS 445, binding), 2 x 484 and 2 x 483 (MAXBITS 500); chain checker PASS | `runs/2026-12-21-vector-unit-placed-branches.md` |
+| every chain shifts in simulation of the final netlist | met at detailed placement, full size and reduced; final netlist open | full size: 16 chains, 0 mismatches, 64,818 cells | `runs/2026-12-21-vector-unit-placed-branches.md` |
+| functional logic unchanged | met on the reduced stockspec final database; full size open | `signoff` equiv passed (6 of 6) | `runs/2026-12-21-reduced-stockspec.md` |
 | zero shift-mode hold violations at the fast corner | open | hold repair not built | |
-| a lockup latch on every hop that needs one, none elsewhere | met on the reduced block; full size planned with 8 latches, not yet judged | reduced: 6 latches, chain checker PASS | `make reduced` |
-| routed scan length at least 10% below the stock stitcher | met on the reduced block; full size open | reduced, same start and chains: 4,738 um against 5,865 um, 19.2% below | `runs/2026-12-21-reduced-stockspec.md` |
-| functional setup, hold and DRC no worse than the stock branch; added cell area within 2% | open | branches running | |
-| one stitching pass under 15 minutes on the vector unit | met | stitch 62 s, restitch 52 s (export included) | `runs/2026-12-21-vector-unit-tool-branch.md` |
+| a lockup latch on every hop that needs one, none elsewhere | met at detailed placement, full size and reduced | full size: 8 latches, 8 hops between clock source points, chain checker PASS | `runs/2026-12-21-vector-unit-placed-branches.md` |
+| routed scan length at least 10% below the stock stitcher | met on the reduced block; full size open | reduced, same start and chains: 4,738 um against 5,865 um, 19.2% below; full size at detailed placement (Manhattan, not the bar): 12,079 um against 18,036 um | `runs/2026-12-21-reduced-stockspec.md`, `runs/2026-12-21-vector-unit-placed-branches.md` |
+| functional setup, hold and DRC no worse than the stock branch; added cell area within 2% | open | branches in the tree stage | |
+| one stitching pass under 15 minutes on the vector unit | met | stitch 101 s, restitch 96 s with three branches running (62 s and 52 s alone) | `runs/2026-12-21-vector-unit-placed-branches.md`, `runs/2026-12-21-vector-unit-tool-branch.md` |
 
 CI (`.ci/run` on a clean clone with an empty HOME) passed at commit
 `59d5de0` in 28 minutes, on a machine that was running three full-size
@@ -78,9 +81,11 @@ Parts not built yet and bars not judged:
 - *open* Reuse of a previous order after a netlist drop (`restitch
   --previous`) is not built and stops with `E_UNSUPPORTED` (design review 4).
 - *open* The load-store unit is not written.
-- *open* The vector unit's branches are judged only as far as the figures in
-  Status show; the functional equivalence, DRC and timing bars of the tool
-  branch against the stock branch are not yet judged by `signoff`.
+- *open* The full-size branches have not been routed, so the routed scan
+  length, the final chain checker and shift test, and `signoff`'s
+  equivalence, DRC and timing of the tool branch against the stock branch
+  are not judged at full size. Each branch's stage databases are kept under
+  `build/vector_unit`, and `make full` resumes from the last one.
 - *open* CI takes longer than the 20 minutes aimed at (28 minutes on a
   loaded machine, see Status).
 
