@@ -48,9 +48,9 @@ Each figure names the run record (in `runs/`, which gives its commit) or the
 make target it comes from. The full-size figures come from the branches run
 with the flow of commit `a8321c3` and the stitcher of commit `dd7a39d`, on the
 start of commit `f843b44`, judged at detailed placement; the reduced block's
-come from CI. No full-size branch has reached routing yet (the repair after
-the tree takes three to five hours a branch), so no routed, sign-off or final
-figure exists at full size.
+come from CI. No full-size branch has been routed yet (the tree stage took
+2.2 hours on the stock branch), so no routed, sign-off or final figure exists
+at full size.
 
 | bar (vector unit) | state | figure | from |
 |---|---|---|---|
@@ -169,11 +169,11 @@ Test blocks and tests:
   clock). That view puts the half-rate registers about 220 ps early at the
   slow corner, so the flow cannot see a core-to-half hold miss there; only
   sign-off can.
-- The full-size repair after the clock tree takes about three hours a branch
-  with three branches side by side (1,288 setup endpoints at about 6.7 a
-  minute, ORFS's default `TNS_END_PERCENT` of 100, kept because the stock
-  repair must not be weakened), which puts a full-size branch past one
-  session.
+- The full-size tree stage took 2.2 hours on the stock branch with three
+  branches side by side: setup repair over 1,288 endpoints (ORFS's default
+  `TNS_END_PERCENT` of 100, kept because the stock repair must not be
+  weakened), then 4,439 hold buffers, most of them on shift hops. With
+  routing, a full-size branch takes more than one session.
 - Detailed routing stops after 16 iterations on every branch, because shorts
   at the fakeram7 pins never clear; what is left counts in the DRC figures.
 - Neither branch buffers its scan ports: the scan preparation leaves them

@@ -61,6 +61,25 @@ the lanes' accumulators. With three branches and a CI run on 15 cores the
 repair made 4 to 8 iterations a minute, where a branch needs about 1,300, so
 at that rate the tree stage takes three to five hours a branch. None had reached routing when this record was written.
 
+The stock branch's tree stage then finished in 2.2 hours (7,840 s). Setup
+repair took 1,250 iterations (57 buffers, 446 cells resized, 326 of them to
+a faster Vt); hold repair found 4,671 endpoints under the 15 ps margin in the
+flow's view and mended all of them with 4,439 buffers (+3.4% area).
+
+```
+    final |       3 |     446 |       57 |      5 |    96 |    +0.1% |    0.100 |    -3983.8 |        0.0 |      0 | lane\[1\].u_lane.acc_q\[155\]$_SDFFE_PN0P_/D
+[INFO RSZ-0046] Found 4671 endpoints with hold violations.
+    final |       6 |    4439 |            0 |    +3.4% |  15.006 |   0.000 | u_result.slot_mask_q[397]$_SDFFE_PN0P_/SI
+[INFO RSZ-0032] Inserted 4439 hold buffers.
+```
+
+On the trial database before repair, the flow's view had 4,583 endpoints
+under the margin at the fast corner: 3,808 scan-in pins (3,655 of them shift
+hops that met hold, but by less than the margin), 265 functional data pins,
+506 SRAM inputs and 4 ports. At the slow corner it had 578, among them 8
+scan outputs behind half-rate flops, which that view makes look about 220 ps
+worse than they are.
+
 Not run: routing, the final databases, `signoff`, and the routed scan length
 of any full-size branch.
 
