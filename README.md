@@ -169,11 +169,15 @@ Test blocks and tests:
   clock). That view puts the half-rate registers about 220 ps early at the
   slow corner, so the flow cannot see a core-to-half hold miss there; only
   sign-off can.
-- The full-size tree stage took 2.2 hours on the stock branch with three
-  branches side by side: setup repair over 1,288 endpoints (ORFS's default
-  `TNS_END_PERCENT` of 100, kept because the stock repair must not be
-  weakened), then 4,439 hold buffers, most of them on shift hops. With
-  routing, a full-size branch takes more than one session.
+- The full-size tree stage took 2.2 hours on the stock branch and 3.9 on the
+  stock specification branch with three branches side by side: setup repair
+  over about 1,300 endpoints (ORFS's default `TNS_END_PERCENT` of 100, kept
+  because the stock repair must not be weakened), then about 4,400 hold
+  buffers, most of them on shift hops. With routing, a full-size branch takes
+  more than one session.
+- The tool branch's setup repair after the tree sat near -28 ps on one
+  accumulator for hundreds of iterations, which the other two branches did
+  not do, and ran past 2,200 iterations; the cause has not been found.
 - Detailed routing stops after 16 iterations on every branch, because shorts
   at the fakeram7 pins never clear; what is left counts in the DRC figures.
 - Neither branch buffers its scan ports: the scan preparation leaves them

@@ -73,6 +73,16 @@ flow's view and mended all of them with 4,439 buffers (+3.4% area).
 [INFO RSZ-0032] Inserted 4439 hold buffers.
 ```
 
+The `stockspec` branch's tree stage took 3.9 hours (14,185 s) beside the
+other two. Its setup repair stopped 10.5 ps short at the slow corner in the
+flow's view (16 endpoints, -99 ps in all, on the lanes' accumulators), and
+hold repair mended 4,692 endpoints with 4,420 buffers (+3.4% area):
+
+```
+    final |       2 |     550 |       49 |      7 |    49 |    +0.1% |  -10.502 |    -3995.3 |      -99.2 |     16 | lane\[6\].u_lane.acc_q\[254\]$_SD
+    final |       2 |    4420 |            0 |    +3.4% |  15.001 |   0.000 | lane[6].u_lane.operand_q[7]$_SDFFE_PN0P_/SI
+```
+
 On the trial database before repair, the flow's view had 4,583 endpoints
 under the margin at the fast corner: 3,808 scan-in pins (3,655 of them shift
 hops that met hold, but by less than the margin), 265 functional data pins,
