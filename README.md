@@ -48,9 +48,9 @@ Each figure names the run record (in `runs/`, which gives its commit) or the
 make target it comes from. The full-size figures come from the branches run
 with the flow of commit `a8321c3` and the stitcher of commit `dd7a39d`, on the
 start of commit `f843b44`, judged at detailed placement; the reduced block's
-come from CI. No full-size branch has been routed yet (the tree stage took
-2.2 hours on the stock branch), so no routed, sign-off or final figure exists
-at full size.
+come from CI. All three full-size branches have passed the clock tree (2.2 to
+4.8 hours), but none has been routed yet, so no routed, sign-off or final
+figure exists at full size.
 
 | bar (vector unit) | state | figure | from |
 |---|---|---|---|
@@ -60,7 +60,7 @@ at full size.
 | zero shift-mode hold violations at the fast corner | open | hold repair not built | |
 | a lockup latch on every hop that needs one, none elsewhere | met at detailed placement, full size and reduced | full size: 8 latches, 8 hops between clock source points, chain checker PASS | `runs/2026-12-21-vector-unit-placed-branches.md` |
 | routed scan length at least 10% below the stock stitcher | met on the reduced block; full size open | reduced, same start and chains: 4,738 um against 5,865 um, 19.2% below; full size at detailed placement (Manhattan, not the bar): 12,079 um against 18,036 um | `runs/2026-12-21-reduced-stockspec.md`, `runs/2026-12-21-vector-unit-placed-branches.md` |
-| functional setup, hold and DRC no worse than the stock branch; added cell area within 2% | open | branches in the tree stage | |
+| functional setup, hold and DRC no worse than the stock branch; added cell area within 2% | open; after the tree, in the flow's view, the tool branch is 13.7 ps short of setup where the stock branch meets it | hold buffers 4,412 (tool) against 4,439 (stock) | `runs/2026-12-21-vector-unit-placed-branches.md` |
 | one stitching pass under 15 minutes on the vector unit | met | stitch 101 s, restitch 96 s with three branches running (62 s and 52 s alone) | `runs/2026-12-21-vector-unit-placed-branches.md`, `runs/2026-12-21-vector-unit-tool-branch.md` |
 
 CI (`.ci/run` on a clean clone with an empty HOME) passed at commit
@@ -169,15 +169,17 @@ Test blocks and tests:
   clock). That view puts the half-rate registers about 220 ps early at the
   slow corner, so the flow cannot see a core-to-half hold miss there; only
   sign-off can.
-- The full-size tree stage took 2.2 hours on the stock branch and 3.9 on the
-  stock specification branch with three branches side by side: setup repair
+- The full-size tree stage took 2.2 hours on the stock branch, 3.9 on the
+  stock specification branch and 4.8 on the tool branch, side by side: setup repair
   over about 1,300 endpoints (ORFS's default `TNS_END_PERCENT` of 100, kept
   because the stock repair must not be weakened), then about 4,400 hold
   buffers, most of them on shift hops. With routing, a full-size branch takes
   more than one session.
 - The tool branch's setup repair after the tree sat near -28 ps on one
   accumulator for hundreds of iterations, which the other two branches did
-  not do, and ran past 2,200 iterations; the cause has not been found.
+  not do, and ended after about 2,300 iterations 13.7 ps short in the flow's
+  view (the stock branch met it, the stock specification branch ended
+  10.5 ps short); the cause has not been found.
 - Detailed routing stops after 16 iterations on every branch, because shorts
   at the fakeram7 pins never clear; what is left counts in the DRC figures.
 - Neither branch buffers its scan ports: the scan preparation leaves them

@@ -83,6 +83,29 @@ hold repair mended 4,692 endpoints with 4,420 buffers (+3.4% area):
     final |       2 |    4420 |            0 |    +3.4% |  15.001 |   0.000 | lane[6].u_lane.operand_q[7]$_SDFFE_PN0P_/SI
 ```
 
+The tool branch's tree stage took 4.8 hours (17,395 s). Its setup repair
+sat near -28 ps on `lane[0].acc_q[95]` from iteration 147 to about 1,000,
+undoing the same moves each time, which neither other branch did, and ended
+after about 2,300 iterations 13.7 ps short (14 endpoints, -153 ps in all).
+Hold repair mended 4,687 endpoints with 4,412 buffers (+3.4% area):
+
+```
+    final |       4 |     436 |       55 |      5 |    47 |    +0.1% |  -13.731 |    -8141.9 |     -153.3 |     14 | lane\[6\].u_lane.acc_q\[126\]$_SD
+    final |       1 |    4412 |            0 |    +3.4% |  15.000 |   0.000 | lane[0].u_lane.u_regfile/addr_in[5]
+```
+
+| after the tree, flow's view | stock | stockspec | tool |
+|---|---|---|---|
+| stage time | 2.2 h | 3.9 h | 4.8 h |
+| worst setup slack, slow corner | +0.1 ps | -10.5 ps | -13.7 ps |
+| setup endpoints left, their TNS | 0 | 16, -99 ps | 14, -153 ps |
+| hold buffers | 4,439 | 4,420 | 4,412 |
+| area added by hold repair | 3.4% | 3.4% | 3.4% |
+
+The stock branch then ran into global routing, whose own setup repair found
+1,468 endpoints at -47 ps and had not finished when the session's runs were
+stopped; the other two stopped at the start of global routing.
+
 On the trial database before repair, the flow's view had 4,583 endpoints
 under the margin at the fast corner: 3,808 scan-in pins (3,655 of them shift
 hops that met hold, but by less than the margin), 265 functional data pins,
@@ -91,7 +114,8 @@ scan outputs behind half-rate flops, which that view makes look about 220 ps
 worse than they are.
 
 Not run: routing, the final databases, `signoff`, and the routed scan length
-of any full-size branch.
+of any full-size branch. The tree stage's databases are kept, so `make full`
+resumes at global routing.
 
 Scan flops of the `stockspec` branch at detailed placement, by the block's
 partitions (p0 blue, p1 orange), SRAMs dark:
