@@ -9,6 +9,7 @@ import subprocess
 import sys
 import time
 import xml.etree.ElementTree as ElementTree
+from concurrent.futures import ThreadPoolExecutor
 from dataclasses import dataclass, field
 from pathlib import Path
 
@@ -388,24 +389,32 @@ def main(argv=None):
             stale.unlink()
 
     # BASELINE
-    baselines = {}
-    for name in sorted({row["check"] for row in rows}):
+    # Each baseline and each row runs in a copy of its own, so they run side
+    # by side (FAULT_JOBS at a time); the rows need their check's baseline.
+    jobs = max(1, int(os.environ.get("FAULT_JOBS", "4")))
+
+    def run_baseline(name):
         if name not in CHECKS or CHECKS[name].pending:
-            baselines[name] = run_check(name, WORK, logs / f"baseline-{name}")
-            continue
+            return run_check(name, WORK, logs / f"baseline-{name}"), None
         tree = WORK / f"baseline-{name}"
         copy_tree(tree, files, snapshot)
         check_python_home(tree)
         started = time.monotonic()
-        baselines[name] = run_check(name, tree, logs / f"baseline-{name}")
-        print(f"baseline {name}: {baselines[name].status} ({baselines[name].detail}) "
-              f"in {time.monotonic() - started:.0f} s", flush=True)
-        for test in sorted(baselines[name].failed):
-            print(f"     red unmutated: {test}")
+        return run_check(name, tree, logs / f"baseline-{name}"), time.monotonic() - started
+
+    baselines = {}
+    names = sorted({row["check"] for row in rows})
+    with ThreadPoolExecutor(max_workers=jobs) as pool:
+        for name, (outcome, seconds) in zip(names, pool.map(run_baseline, names)):
+            baselines[name] = outcome
+            if seconds is None:
+                continue
+            print(f"baseline {name}: {outcome.status} ({outcome.detail}) in {seconds:.0f} s", flush=True)
+            for test in sorted(outcome.failed):
+                print(f"     red unmutated: {test}")
 
     # ROWS
-    passed = failed = listed = 0
-    for row in rows:
+    def run_row(row):
         started = time.monotonic()
         where = f"{row['file']}:{row['line']}"
         notes = []
@@ -424,22 +433,25 @@ def main(argv=None):
                 status, detail = classify(outcome, baseline, tree)
             if not args.keep:
                 shutil.rmtree(tree)
+        return where, notes, status, detail, time.monotonic() - started
 
-        if row["id"] in equivalent:
-            # The listed proof stands unless the check catches the fault or the line is gone.
-            verdict = "FAIL" if status in ("caught", "deleted", "no-build") else "equivalent"
-            if status == "caught":
-                detail += "; listed as equivalent but caught"
-        else:
-            verdict = "pass" if status == "caught" else "FAIL"
-        passed += verdict == "pass"
-        failed += verdict == "FAIL"
-        listed += verdict == "equivalent"
-        seconds = time.monotonic() - started
-        print(f"{row['id']} {verdict:10} {status:9} {row['check']:14} {where:48} {row['operator']:11} "
-              f"{detail} ({seconds:.0f} s)", flush=True)
-        for note in notes:
-            print(f"     {note}")
+    passed = failed = listed = 0
+    with ThreadPoolExecutor(max_workers=jobs) as pool:
+        for row, (where, notes, status, detail, seconds) in zip(rows, pool.map(run_row, rows)):
+            if row["id"] in equivalent:
+                # The listed proof stands unless the check catches the fault or the line is gone.
+                verdict = "FAIL" if status in ("caught", "deleted", "no-build") else "equivalent"
+                if status == "caught":
+                    detail += "; listed as equivalent but caught"
+            else:
+                verdict = "pass" if status == "caught" else "FAIL"
+            passed += verdict == "pass"
+            failed += verdict == "FAIL"
+            listed += verdict == "equivalent"
+            print(f"{row['id']} {verdict:10} {status:9} {row['check']:14} {where:48} {row['operator']:11} "
+                  f"{detail} ({seconds:.0f} s)", flush=True)
+            for note in notes:
+                print(f"     {note}")
 
     if not args.keep:
         for tree in WORK.glob("baseline-*"):
