@@ -292,11 +292,14 @@ chains-tool chains-stockspec: chains-%:
 # Routed scan length of the three branches; a missing final database fails.
 # The stock chains end on ports that scan_full.toml does not list, so the
 # stock and stockspec branches are measured with the traced specification.
-MEASURE_RESULTS = $(REPO_DIR)/build/vector_unit/results/asap7/vector_unit
+# MEASURE_BRANCHES picks some of the three.
+MEASURE_RESULTS  = $(REPO_DIR)/build/vector_unit/results/asap7/vector_unit
+MEASURE_BRANCHES ?= stock tool stockspec
 measure:
 	for entry in stock:$(MEASURE_RESULTS)/stockspec/stockspec.toml tool:$(CASE_DIR)/scan_full.toml \
 	             stockspec:$(MEASURE_RESULTS)/stockspec/stockspec.toml; do \
 	  branch=$${entry%%:*}; spec=$${entry#*:}; db=$(MEASURE_RESULTS)/$$branch/6_final.odb; \
+	  case " $(MEASURE_BRANCHES) " in *" $$branch "*) ;; *) continue ;; esac; \
 	  test -f $$db || { echo "measure: $$branch has no final database"; exit 1; }; \
 	  test -f $$spec || { echo "measure: $$spec is missing"; exit 1; }; \
 	  python3 $(REPO_DIR)/tools/scanlength/scanlength.py --db $$db --liberty $(JUDGE_LIBERTY) \
