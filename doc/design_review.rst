@@ -38,7 +38,7 @@ or run that covers it. Rows 16 to 19 come from a second reading of the plan.
      - Stock stitcher once per partition, other partitions dont-touch. The
        wire-length bar is judged on a third branch that runs the tool on the
        chain set the stock branch realized.
-     - the vector unit's stock branch (``make -C tests/cases/vector_unit stock``); the branch on the stock branch's chain set is not run yet
+     - the vector unit's stock branch (``make -C tests/cases/vector_unit stock``) and the branch on its chain set (``make -C tests/cases/vector_unit stockspec``); run record ``runs/2026-12-21-reduced-stockspec.md`` (reduced block, routed), full size judged at detailed placement in ``runs/2026-12-21-vector-unit-placed-branches.md``
    * - 4
      - After a netlist drop a surviving flop changes clock, edge or partition
        and keeps its old place, giving an unlatched or rising-to-falling hop.

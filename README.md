@@ -179,7 +179,13 @@ Test blocks and tests:
   accumulator for hundreds of iterations, which the other two branches did
   not do, and ended after about 2,300 iterations 13.7 ps short in the flow's
   view (the stock branch met it, the stock specification branch ended
-  10.5 ps short); the cause has not been found.
+  10.5 ps short). The stock branch's first global-route repair, stopped
+  with the session, did the same: about -24 ps on one accumulator for
+  several hundred iterations, its log rows coming back to the same area and
+  slack again and again. So the stall is how `repair_timing` works on an
+  endpoint that it cannot fix, not something the stitch brings; why the
+  tool branch met such an endpoint after the tree and the stock branch did
+  not has not been found.
 - Detailed routing stops after 16 iterations on every branch, because shorts
   at the fakeram7 pins never clear; what is left counts in the DRC figures.
 - Neither branch buffers its scan ports: the scan preparation leaves them
