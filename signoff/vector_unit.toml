@@ -4,6 +4,9 @@ kind = "block"
 kit = "asap7"
 cells = 45000
 design = "tests/cases/vector_unit/design.json"
+# The full-size block has 2.7 times the reduced block's cells, whose
+# routing check took 401 s, so every tool gets four times its time-out.
+patience = 4
 
 [vars]
 branch = "stock"
