@@ -96,7 +96,7 @@ or run that covers it. Rows 16 to 19 come from a second reading of the plan.
        scan enable tree apart. The hop cost estimates the same wire.
      - ``tests/tools/test_scanlength.py::test_planted_miscount_is_caught``; the hop cost in ``tests/unit/test_order.py``
    * - 12
-     - Full-size branches run one after another pass the eight-hour session.
+     - Full-size branches run one after another take longer than an eight-hour run window.
      - medium
      - Two branches at a time by memory, and a make target that resumes from
        kept stage databases.

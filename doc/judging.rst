@@ -303,6 +303,7 @@ passes the other three chains.
 
 On the synthetic netlist the Verilator build took 87 to 93 s with 4 jobs
 and the 1,008 shift cycles 0.04 s, so the shift test of the vector unit should take
-about two minutes, almost all of it in the build. The routed length was
-measured on the tiny block only, so its run time on a routed vector unit is
-not known yet.
+about two minutes, almost all of it in the build. The routed length of the
+reduced vector unit's final database took 16.6 s (run record
+of the stock branch's tree stage); the full-size block has not been measured
+routed yet.

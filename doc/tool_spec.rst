@@ -16,7 +16,7 @@ command             runs after              does
 ``hodden stitch``   global placement        capacity check, targets, assignment, order, latches, edits
 ``hodden restitch`` detailed placement      reorders from legal positions, re-places and legalizes latches;
                                             ``--previous SCANDEF`` reuses an older order after a netlist drop
-``hodden check``    any stage               traces every chain against the SCANDEF and the specification
+``hodden check``    any stage               checks a SCANDEF's runs against the exported domains, edges and rules
 ``hodden replay``   any stage               applies a change list to the database it was made on
 =================== ======================= ==========================================================
 
@@ -24,7 +24,29 @@ command             runs after              does
 
     hodden stitch --db IN.odb --spec SCAN.toml --library libraries/asap7.toml \
         --liberty LIB ... --sdc TEST.sdc [--func-sdc FUNC.sdc] --out DIR \
-        [--budget SECONDS] [--snapshot FILE]
+        [--budget SECONDS] [--snapshot FILE] [--dry-run]
+
+``restitch`` also takes ``--scandef SCANDEF`` (the present stitch, whose runs
+it reorders; without it the chains are traced in the database) and
+``--previous SCANDEF``, which is not built yet and stops with
+``E_UNSUPPORTED``. ``--dry-run`` writes every file but the database.
+``check`` and ``replay`` take::
+
+    hodden check --db IN.odb --spec SCAN.toml --library libraries/asap7.toml \
+        --scandef SCAN.def --liberty LIB ... --sdc TEST.sdc [--func-sdc FUNC.sdc] \
+        [--snapshot FILE] [--out DIR]
+    hodden replay --db IN.odb --changes changes.jsonl --out OUT.odb
+
+The written ``test_mode.sdc`` holds the shift clock on its port at
+``shift_period_ns``, a combinational generated clock on each clock gate's
+output (the timer carries no edge through a gate whose enable is held), case
+analysis 1 on test mode and scan enable, and an input and output delay of a
+fifth of the shift period on the scan ports of every chain that holds bits.
+
+``check`` does not trace the netlist. It reads the elements' domains, edges
+and flags from a fresh export and holds the SCANDEF's runs to the rules below
+(ordering, latches, first stages, MAXBITS and ORDERED segments). Tracing the
+chains through the final netlist is the independent chain checker's job.
 
 and write into DIR:
 

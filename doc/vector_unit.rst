@@ -278,22 +278,11 @@ instantiates. The flow takes the LEF and Liberty views from the platform.
 Scan
 ----
 
-Every flop except the four synchronizer flops is meant to be a scan flop. The
-synchronizer flops use an asynchronous clear and are excluded. The registers
-below are small and sit in one place of the logic, so they suit ORDERED
-segments.
-
-=============================================== ============================== =====
-register                                        clock and edge                 bits
-=============================================== ============================== =====
-``core_status_q[7:0]``                          core, rising                   8
-``u_result.half_status_q[7:0]``                 half rate, rising              8
-``u_result.parity_fall_q[3:0]``, then           half rate, falling then rising 4 + 8
-``u_result.half_status_q[7:0]``
-=============================================== ============================== =====
-
-The third group goes from falling-edge to rising-edge registers, and the parity
-flops feed ``half_status_q[2]``. It cannot share a chain with the second group.
+Every flop is a scan flop except the four synchronizer flops, which use an
+asynchronous clear, and the half-rate divider ``div2_q``, whose output reaches
+clock pins. The status and capture registers are small and sit in one place
+of the logic, so the scan specification makes ORDERED segments of them (flow
+notes, Scan specification).
 
 The two crossing pointers are meant to stay dont-touch, so that no step
 duplicates, merges or resizes them.
@@ -305,11 +294,15 @@ register                            clock      bits
 ``u_result.xfer_rd_ptr_dt_q[2:0]``  half rate  3
 =================================== ========== ====
 
-The D input of ``u_result.xfer_rd_ptr_dt_q`` comes from core registers, so the
-stitcher will see it as a synchronizer first stage.
+The D input of ``u_result.xfer_rd_ptr_dt_q`` comes from core registers. The
+half-rate clock is generated from the core clock, and with the functional SDC
+the stitcher counts a generated clock as its master, so it does not flag this
+register as a synchronizer first stage.
 
 The RTL holds these register bits at 8 lanes, counted by a generic Yosys
-synthesis. The two SRAM capture groups are the SRAM boundary registers.
+synthesis. The two SRAM capture groups are the SRAM boundary registers. The
+flow's synthesis for ASAP7 keeps 7,503 flops (Size, below), four fewer; which
+four it merged or removed was not traced.
 
 ============================================= =====
 group                                         bits

@@ -195,10 +195,10 @@ clock port, the core mux, the divider, its inverter and the half-rate mux)
 from the slow corner at the fast one too, and the tree below the mux from
 neither corner alone. After the first full-size tree, that session clocked a
 half-rate register 268 ps later at the fast corner than a session with the
-fast corner alone did, and hold repair worked on about 5,000 crossing
-endpoints for over an hour and a half without getting through them (TNS from
--79.6 to -56.1 ns after 2,290 buffers). Sign-off loads one corner at a time
-and sees none of that lag.
+fast corner alone did, and hold repair worked on about 5,000 hold
+endpoints, most of them scan-in pins, for over an hour and a half without
+getting through them (TNS from -79.6 to -56.1 ns after 2,290 buffers).
+Sign-off loads one corner at a time and sees none of that lag.
 
 The repair steps therefore see ``clk_half`` as a clock of its own on the mux
 output (``post_cts.tcl`` reads a copy of the SDC with that one definition
@@ -343,22 +343,22 @@ here are the flops' own edges. In shift mode the half-rate flops see
 partition core rising  core falling half-rate rise  half-rate fall  total
 ========= ============ ============ =============== =============== =======
 p0        1,580        128          2,072           4               3,784
-p1        2,565        128          890             132             3,715
+p1        2,564        128          890             132             3,714
 ========= ============ ============ =============== =============== =======
 
 MAXBITS are set as follows:
 
 - p0 has even MAXBITS of 520, 4,160 bits for 3,784 flops. The water level is
   473, so every chain gets 473 and 376 bits stay spare.
-- p1 has c8 to c11 at 445 and c12 to c15 at 500, 3,780 bits for 3,715 flops.
-  Four chains at 445 leave 1,935 flops for the other four, which get 484, 484,
-  484 and 483. The four short chains are capped below the water level, so
+- p1 has c8 to c11 at 445 and c12 to c15 at 500, 3,780 bits for 3,714 flops.
+  Four chains at 445 leave 1,934 flops for the other four, which get 484, 484,
+  483 and 483. The four short chains are capped below the water level, so
   they must hold exactly their MAXBITS.
 - The smallest MAXBITS of each partition is also the stock stitcher's
   ``-max_length``, and its chain count must fit the ten ports that each
   partition's name pattern reaches (below). For p0, ceil(1580 / 520) +
   ceil(128 / 520) + ceil(2072 / 520) + ceil(4 / 520) = 4 + 1 + 4 + 1 = 10. For
-  p1, ceil(2565 / 445) + 1 + ceil(890 / 445) + 1 = 6 + 1 + 2 + 1 = 10. This is
+  p1, ceil(2564 / 445) + 1 + ceil(890 / 445) + 1 = 6 + 1 + 2 + 1 = 10. This is
   what keeps the smallest MAXBITS at 520 and 445.
 
 The ORDERED segments are one for each domain and one that goes from falling
@@ -389,8 +389,8 @@ specification.
 The reduced specification has the same shape with two chains in each
 partition, on ``scan_in[0..1]`` and ``scan_in[10..11]``. p0 (lane 0, the slot
 descriptors and the status registers, 1,675 flops) has MAXBITS 900 and 900.
-p1 (1,593 flops) has 700 and 900, so its first chain is capped at 700 and the
-second gets 893.
+p1 (1,592 flops) has 700 and 900, so its first chain is capped at 700 and the
+second gets 892.
 
 Stock baseline branch
 ---------------------
@@ -441,7 +441,7 @@ p0        clk_half,    2,072   4                     518, 518, 518, 518
           rise
 p0        clk_half,    4       1                     4
           fall
-p1        clk, rise    2,565   6 (445)               428 five times, 425
+p1        clk, rise    2,564   6 (445)               428 five times, 424
 p1        clk, fall    128     1                     128
 p1        clk_half,    890     2                     445, 445
           rise
@@ -455,9 +455,9 @@ of p1 nor the ORDERED segments. The wire-length bar is therefore judged
 against a third branch that runs the tool on the chains that the stock branch
 realized.
 
-The reduced stock branch has been through the tree and global routing, and
-the full-size one through stitching and detailed placement. Their sign-off
-figures go into ``runs/`` when the final databases exist.
+The reduced stock branch has reached its final database, and the full-size
+one has passed the clock tree. Its routed and sign-off figures go into a run
+record once its final database exists.
 
 Stock specification branch
 --------------------------
@@ -512,6 +512,7 @@ placement, that hid 431 um of the 5,378 um Manhattan estimate.
 Reduced results
 ~~~~~~~~~~~~~~~
 
+These figures come from the run record of the reduced ``stockspec`` branch.
 Both branches were run from one start in a folder of their own, because the
 start in ``build/vector_unit_reduced`` was older than the present SDC. That start predates the
 change that keeps the clock divider out of scan, so it has 3,268 scan flops
@@ -534,8 +535,8 @@ scan loads (SI pins, ports, cells) 4,881     4,930
   flops, no lockup latch (every partition is one domain) and no fault.
 - ``hodden stitch`` took 61 s and ``restitch`` 55 s. Detailed routing took
   132 minutes (stock) and 141 minutes (``stockspec``) with 4 cores each.
-- The shift test and ``signoff`` were not run on ``stockspec``, and the
-  full-size branch has not been run.
+- ``signoff`` was run later on the ``stockspec`` final database (same run
+  record). The shift test was not run on it.
 
 Running
 -------

@@ -47,8 +47,8 @@ period_ns = 1.6
 uncertainty_ns = [0.01, 0.03]
 
 # PORTS
-# Scan ports carry nothing in functional mode. Shift mode gives them 40% of
-# the shift period.
+# Scan ports carry nothing in functional mode. The test-mode SDC gives them
+# 40% of the shift period, and sign-off asks for at least 10%.
 [[timing.port]]
 name = "scan_*"
 input_pct = [0, 10]

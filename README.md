@@ -151,7 +151,7 @@ Test blocks and tests:
 
 - The vector unit synthesizes to 70,896 standard cells (17,089 of them
   buffers and inverters) and 7,503 flops, 58% over the 45,000 planned. We did
-  not cut it. Its 53,817 logic cells lie within `signoff`'s 1.5 times size
+  not cut it. Its 53,807 logic cells lie within `signoff`'s 1.5 times size
   bar, which has not been run on it.
 - The flow clears the dont-touch flag of the dont-touch flops from the clock
   tree onwards, because the tree builder and hold repair stop on them
@@ -174,13 +174,13 @@ Test blocks and tests:
   over about 1,300 endpoints (ORFS's default `TNS_END_PERCENT` of 100, kept
   because the stock repair must not be weakened), then about 4,400 hold
   buffers, most of them on shift hops. With routing, a full-size branch takes
-  more than one session.
+  more than eight hours.
 - The tool branch's setup repair after the tree sat near -28 ps on one
   accumulator for hundreds of iterations, which the other two branches did
   not do, and ended after about 2,300 iterations 13.7 ps short in the flow's
   view (the stock branch met it, the stock specification branch ended
   10.5 ps short). The stock branch's first global-route repair, stopped
-  with the session, did the same: about -24 ps on one accumulator for
+  part way, did the same: about -24 ps on one accumulator for
   several hundred iterations, its log rows coming back to the same area and
   slack again and again. So the stall is how `repair_timing` works on an
   endpoint that it cannot fix, not something the stitch brings; why the
@@ -193,11 +193,12 @@ Test blocks and tests:
   `signoff`'s electrical check failed 20 scan ports on the reduced stock
   specification branch. Buffering them after each stitch is planned; it would
   rerun every branch from its stitch.
-- The scan preparation frees every scan output, so the four spare pairs that
-  the tool branch leaves unused stay unread and undriven. The tool branch's
-  `signoff` configuration lists them under `[[allow]]`, but an undriven
-  output with an output delay still fails the `constrained` check. Tying the
-  spare outputs low is planned with the port buffers.
+- The scan preparation frees every scan output, so the spare pairs stay
+  unread and undriven: eight of the 24 in the tool branch and four in the
+  two branches on the stock stitcher's 20 chains. Each branch's `signoff`
+  configuration lists them under `[[allow]]`, but an undriven output with
+  an output delay still fails the `constrained` check. Tying the spare
+  outputs low is planned with the port buffers.
 - In shift mode `signoff` finds an output hold miss at `clk_half_out` (250 ps
   at the slow corner on the reduced block). The test-mode SDC times that port
   as an output that the tester holds, on the shift clock, while in shift mode
@@ -210,10 +211,9 @@ Test blocks and tests:
   The hop out of it failed hold by about 600 ps and stalled the first tool
   branch's hold repair (run record of the tool branch). The block's scan
   preparation now keeps any flop whose output reaches a clock pin out of
-  scan, so both stitchers leave the divider alone; the full-size branches
-  were started again from the floorplan and had not passed the clock tree
-  when this commit was made. The stitcher itself does not yet refuse an
-  element whose tap feeds a clock path.
+  scan, so both stitchers leave the divider alone, and the full-size
+  branches were started again from the floorplan. The stitcher itself does
+  not yet refuse an element whose tap feeds a clock path.
 - The stock stitcher realizes 20 chains where the specification has 16, so it
   needs 40 tester channels against the 32 of the pin budget.
 - The vector unit's bench runs the full size only, because a signoff bench

@@ -103,7 +103,7 @@ Hold repair mended 4,687 endpoints with 4,412 buffers (+3.4% area):
 | area added by hold repair | 3.4% | 3.4% | 3.4% |
 
 The stock branch then ran into global routing, whose own setup repair found
-1,468 endpoints at -47 ps and had not finished when the session's runs were
+1,468 endpoints at -47 ps and had not finished when the runs were
 stopped; the other two stopped at the start of global routing.
 
 On the trial database before repair, the flow's view had 4,583 endpoints

@@ -63,11 +63,12 @@ routed scan 5427.103 um, scan enable 3418.004 um, Manhattan estimate 6363.071 um
 
 The 1,596 scan-only nets are mostly the hold buffers that the repair put on
 shift hops. That branch started before the divider was kept out of scan
-(`scan_ready.tcl`), so it stitched `div2_q`.
+(`scan_ready.tcl`), so it stitched `div2_q`. Its start also predates the SDC
+of the reduced stock specification run, whose stock branch gave 5,865 um on
+a start of its own, so the two reduced stock figures are not comparable.
 
 Not checked here: routing of the full block, sign-off, and the reduced block
-with the 10% scan port budget. Routed scan length (`tools/scanlength`) is
-still to be measured on the final database. The picture shows the reduced block after the tree, p0 scan
-flops blue and p1 orange.
+with the 10% scan port budget. The picture shows the reduced block after the
+tree, p0 scan flops blue and p1 orange.
 
 ![placement](2026-12-21-vector-unit-stock-tree.png)

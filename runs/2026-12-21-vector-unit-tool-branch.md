@@ -63,8 +63,7 @@ this hop, the stock branch's too. The fix belongs to the test block: the
 divider is to be left out of scan (an `[exclude]` entry, and the same flop
 kept out of the stock stitcher), and the stitcher is to report an element
 whose tap feeds a clock path instead of using it. Neither is done yet, so
-this branch and the stock branch were stopped with the session, in the tree
-stage.
+this branch and the stock branch were stopped in the tree stage.
 
 Not run yet: the chain checker, the shift test and `signoff` on this branch's
 routed database; these stages were still running. The test-mode SDC gained
