@@ -2,7 +2,7 @@ Judging the stitched chains
 ===========================
 
 Three tools judge what a stitch leaves behind: a chain checker, a shift test
-and a routed scan length. Each runs in a fresh process on the final files
+and a routed scan length. A fourth compares branches against their bars. Each runs in a fresh process on the final files
 (database, netlist, Liberty, test-mode SDC, scan specification and SCANDEF)
 and shares no code with ``hodden``. The design review found that a check
 which reuses the stitcher's labels passes the stitcher's own mistakes, so
@@ -215,7 +215,32 @@ key                         contents
 A routed database on which a scan net has no wire, or a pin cannot be tied,
 is incomplete: the JSON is still written with ``complete`` false, and the
 status is 1. ``--allow-unrouted`` skips unrouted nets for partly routed test
-cases.
+cases. ``--expect-routed`` fails a database on which no scan net has wire,
+which would otherwise give the Manhattan estimate alone, and the full-size
+``make measure`` passes it for every final database.
+
+Branch bars
+-----------
+
+``tools/bars/bars.py`` compares the branches' figures and judges the bars
+that need two of them:
+
+============= ======================================= =============================================
+bar           figures                                 met when
+============= ======================================= =============================================
+scan length   ``routed_scan_um`` of the stock and     stockspec at least 10% below stock
+              stockspec ``scanlength.json``
+timing        ``setup`` and ``hold`` slack of mode    tool slack at least 0 or at least stock's,
+              func at SS and FF, from ``signoff``'s   and no more failing endpoints or total
+              ``report.json``                         miss than stock
+DRC           ``router_violations``                   tool at most stock
+cell area     ``cell_area_um2``                       tool at most 2% above stock
+============= ======================================= =============================================
+
+The tool branch's own length against stock is printed for information. A
+bar whose figures are missing, unrouted, incomplete or unreadable is not
+judged, and the verdict is then ``BARS NOT JUDGED`` (status 2), ahead of
+``BARS MISSED`` (1) and ``BARS MET`` (0).
 
 Running
 -------
@@ -227,6 +252,8 @@ Running
     tools/shifttest/shifttest.py --netlist BLOCK.v --liberty LIB ... --spec SCAN.toml \
         --scandef SCAN.def --out DIR
     tools/scanlength/scanlength.py --db BLOCK.odb --liberty LIB ... --spec SCAN.toml --out DIR
+    tools/bars/bars.py --stock-length A.json --stockspec-length B.json [--tool-length C.json] \
+        --stock-signoff STOCK/report.json --tool-signoff TOOL/report.json
 
 ``make -C tests/tools test`` runs the tests on a hand-stitched block in
 ``tests/cases/judging`` with two chains, three lockup latches, a clock gate,

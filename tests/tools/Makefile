@@ -1,9 +1,9 @@
 TOOLS_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 ROOT      := $(abspath $(TOOLS_DIR)/../..)
 
-.PHONY: test chaincheck shifttest scanlength tiny tiny-stock tiny-hodden scale
+.PHONY: test chaincheck shifttest scanlength bars tiny tiny-stock tiny-hodden scale
 
-test: chaincheck shifttest scanlength tiny-hodden
+test: chaincheck shifttest scanlength bars tiny-hodden
 
 chaincheck:
 	python3 $(TOOLS_DIR)/test_chaincheck.py
@@ -13,6 +13,9 @@ shifttest:
 
 scanlength:
 	python3 $(TOOLS_DIR)/test_scanlength.py
+
+bars:
+	python3 $(TOOLS_DIR)/test_bars.py
 
 # Stock stitches of the tiny block, routed; needs the tiny block placed.
 tiny-stock:

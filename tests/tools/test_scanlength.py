@@ -70,6 +70,17 @@ def test_placed_database_gives_manhattan_only():
     assert data["manhattan_scan_um"] > 0
 
 
+def test_expect_routed():
+    status, output, data = measure(database(), "placed_expect_routed", None, "--expect-routed")
+    assert status == 1 and output.rstrip().endswith("SCANLENGTH FAIL"), output
+    assert "not routed: none of the" in output, output
+    assert data["routed"] is False and data["manhattan_scan_um"] > 0, data
+    status, output, data = measure(hand_routed(), "hand_expect_routed", None, "--allow-unrouted",
+                                   "--expect-routed")
+    assert status == 0 and output.rstrip().endswith("SCANLENGTH DONE"), output
+    assert_hand_figures(data)
+
+
 def test_planted_miscount_is_caught():
     # A figure that counts only branches ending at SI pins drops the delay
     # cell's and the latch's branches, which the design review found.

@@ -425,6 +425,8 @@ def main(argv=None):
     parser.add_argument("--timeout", type=int, default=3600)
     parser.add_argument("--allow-unrouted", action="store_true",
                         help="skip scan nets with no wire instead of failing")
+    parser.add_argument("--expect-routed", action="store_true",
+                        help="fail when no scan net has wire")
     args = parser.parse_args(argv)
     started = time.time()
     try:
@@ -445,6 +447,14 @@ def main(argv=None):
     print(f"{counts.get('nets_scan_only', 0)} scan-only nets, {counts.get('nets_shared', 0)} "
           f"shared nets, {counts.get('scan_loads', 0)} scan loads, "
           f"{counts.get('nets_scan_enable', 0)} scan enable nets; {result['seconds']} s")
+    # Fail rather than fall back to the Manhattan estimate, because a final
+    # database whose scan nets all lost their wire looks merely unrouted.
+    if args.expect_routed and not result["routed"]:
+        scan_nets = counts.get("nets_scan_only", 0) + counts.get("nets_shared", 0)
+        print(f"not routed: none of the {scan_nets} scan nets has wire, and a routed database "
+              f"was expected")
+        print("SCANLENGTH FAIL")
+        return 1
     if not result["complete"]:
         print(f"incomplete: {counts.get('unrouted_nets', 0)} unrouted scan nets, "
               f"{counts.get('untied_pins', 0)} pins not found on their wire")

@@ -242,10 +242,14 @@ tool:
 # EVERY FULL-SIZE RESULT
 # The third branch needs the stock branch's stitch, so that comes first, and
 # then the three branches run side by side, apart from detailed routing.
+# Judging follows, each tool in a fresh process.
 full:
 	$(STAGES) start $(FULL)
 	$(MAKE) stock STOCK_UNTIL=stitch_gp
 	$(MAKE) -j 3 stock tool stockspec
+	$(MAKE) judge-stock judge-tool judge-stockspec
+	$(MAKE) measure
+	$(MAKE) bars
 
 # JUDGING THE FULL-SIZE BRANCHES
 # Each tool in a fresh process on the final database: sign-off (timing,
@@ -258,7 +262,7 @@ SPEC_tool      = $(CASE_DIR)/scan_full.toml
 SPEC_stockspec = $(FINAL)/stockspec/stockspec.toml
 
 .PHONY: judge-stock judge-tool judge-stockspec signoff-stock signoff-tool signoff-stockspec \
-        chains-tool chains-stockspec measure
+        chains-tool chains-stockspec measure bars
 
 judge-stock: signoff-stock
 judge-tool: signoff-tool chains-tool
@@ -303,5 +307,15 @@ measure:
 	  test -f $$db || { echo "measure: $$branch has no final database"; exit 1; }; \
 	  test -f $$spec || { echo "measure: $$spec is missing"; exit 1; }; \
 	  python3 $(REPO_DIR)/tools/scanlength/scanlength.py --db $$db --liberty $(JUDGE_LIBERTY) \
-	    --spec $$spec --out $(JUDGE_DIR)/$$branch/scanlength || exit 1; \
+	    --spec $$spec --expect-routed --out $(JUDGE_DIR)/$$branch/scanlength || exit 1; \
 	done
+
+# The bars that compare branches: scan length of stockspec against stock,
+# and timing, DRC and area of the tool branch against stock.
+bars:
+	python3 $(REPO_DIR)/tools/bars/bars.py \
+	  --stock-length $(JUDGE_DIR)/stock/scanlength/scanlength.json \
+	  --stockspec-length $(JUDGE_DIR)/stockspec/scanlength/scanlength.json \
+	  --tool-length $(JUDGE_DIR)/tool/scanlength/scanlength.json \
+	  --stock-signoff $(REPO_DIR)/build/signoff/stock/report.json \
+	  --tool-signoff $(REPO_DIR)/build/signoff/tool/report.json
