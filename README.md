@@ -149,6 +149,27 @@ Judging tools:
 
 Test blocks and tests:
 
+- The flow's stitch stages pass the functional SDC to the stitcher
+  (`--func-sdc`, which finds synchronizer first stages) but do not list it
+  among their stamped inputs, so an SDC change does not rerun a stitch.
+  Adding it would rerun every full-size branch from its stitch, so it waits
+  until these branches are judged.
+- The help text of `hodden check` says that it traces every chain; it
+  checks a SCANDEF against the export and the rules, as the tool
+  specification now says. The package is a stamped input of the tool
+  branch, so the fix waits with the one above.
+- The shift test holds every input other than the clocks, `test_mode` and
+  `scan_en` at 0, so the active-low resets stay asserted while the chains
+  shift. With scan enable held, no flop's D path is selected, so this hides
+  nothing we know of, but a reset that reached a scan path would be missed.
+- `tools/scanlength` and `tools/shifttest` use the chain checker's Liberty,
+  netlist and specification readers. The three judging tools share no code
+  with `hodden`, but a fault in one of those readers could make all three
+  agree.
+- The seven rows of the planted-fault table (three draws) landed in one
+  commit together with the runner, after F004 and F006 had been run and
+  found equivalent, rather than each draw being committed before its run.
+
 - The vector unit synthesizes to 70,896 standard cells (17,089 of them
   buffers and inverters) and 7,503 flops, 58% over the 45,000 planned. We did
   not cut it. Its 53,807 logic cells lie within `signoff`'s 1.5 times size
@@ -188,6 +209,11 @@ Test blocks and tests:
   not has not been found.
 - Detailed routing stops after 16 iterations on every branch, because shorts
   at the fakeram7 pins never clear; what is left counts in the DRC figures.
+  ORFS's default is 64, so this departs from the stock flow in the stock
+  branch too. On the reduced stock branch, routed before the cap, the count
+  moved between 2 and 9 from the fifth iteration on and ended at 2, so we
+  expect the cap to cost little, but no full-size branch has been routed
+  past 16 iterations to show it.
 - Neither branch buffers its scan ports: the scan preparation leaves them
   open, and both stitchers join them straight to flops and latches.
   `signoff`'s electrical check failed 20 scan ports on the reduced stock
