@@ -64,10 +64,10 @@ figure exists at full size.
 | one stitching pass under 15 minutes on the vector unit | met | stitch 101 s, restitch 96 s with three branches running (62 s and 52 s alone) | `runs/2026-12-21-vector-unit-placed-branches.md`, `runs/2026-12-21-vector-unit-tool-branch.md` |
 
 CI (`.ci/run` on a clean clone with an empty HOME) passed at commit
-`59d5de0` in 28 minutes, on a machine that was running three full-size
-repairs at the same time: test 58 s, tiny 485 s and tools 411 s beside
-reduced 1,007 s, then faults 585 s (5 planted faults caught, 2 listed as
-equivalent). That is over the 20 minutes aimed at.
+`bbd2352` in 21 minutes, on a machine that was running three full-size
+global routes at the same time: test 64 s, tiny 526 s and tools 417 s beside
+reduced 1,028 s, then faults 155 s (5 planted faults caught, 2 listed as
+equivalent). That is just over the 20 minutes aimed at.
 
 ## Known issues
 
@@ -86,8 +86,8 @@ Parts not built yet and bars not judged:
   equivalence, DRC and timing of the tool branch against the stock branch
   are not judged at full size. Each branch's stage databases are kept under
   `build/vector_unit`, and `make full` resumes from the last one.
-- *open* CI takes longer than the 20 minutes aimed at (28 minutes on a
-  loaded machine, see Status).
+- *open* CI takes a little longer than the 20 minutes aimed at (21 minutes
+  on a loaded machine, see Status).
 
 Tool:
 
