@@ -237,9 +237,13 @@ on the left edge. On the reduced block, two or three shorts at those pins
 never cleared, and the router spent 60 of its 64 iterations and two of its
 2.2 hours on them. Every branch's detailed routing stops after 16 iterations
 (``DRT_ITERATIONS`` in the block's Makefile, passed to that stage alone), and
-what is left counts in the branch's DRC figures. A flat full-size block takes
-15 to 19 GB in detailed routing, so the branches of one work folder route one
-at a time (``--serial-stage``), with 12 cores each.
+what is left counts in the branch's DRC figures. A flat full-size block took
+20 GB in the first minutes of detailed routing, so the branches of one work
+folder route one at a time (``--serial-stage``), with 12 cores each.
+
+At full size, detailed routing stops in its first iteration with DRT-0255 at
+pins of the six SRAMs placed as drawn (R0), and has not yet routed any
+branch (run record of the full-size global route).
 
 Constraints
 -----------

@@ -49,8 +49,12 @@ make target it comes from. The full-size figures come from the branches run
 with the flow of commit `a8321c3` and the stitcher of commit `dd7a39d`, on the
 start of commit `f843b44`, judged at detailed placement; the reduced block's
 come from CI. All three full-size branches have passed the clock tree (2.2 to
-4.8 hours), but none has been routed yet, so no routed, sign-off or final
-figure exists at full size.
+4.8 hours). The stock specification branch has passed global routing (4.1
+hours), the stock branch's global route was still repairing after four
+hours, and the tool branch's did not finish. Full-size detailed routing
+stops with DRT-0255 at the pins of the six SRAMs placed as drawn
+(`runs/2026-12-22-vector-unit-global-route.md`), so no routed, sign-off or
+final figure exists at full size.
 
 | bar (vector unit) | state | figure | from |
 |---|---|---|---|
@@ -86,6 +90,17 @@ Parts not built yet and bars not judged:
   equivalence, DRC and timing of the tool branch against the stock branch
   are not judged at full size. Each branch's stage databases are kept under
   `build/vector_unit`, and `make full` resumes from the last one.
+- *open* Full-size detailed routing stops in its first iteration with
+  DRT-0255 (maze route cannot find a path) at 32 pins of the six SRAMs that
+  the floorplan places as drawn (R0) on the right side; the six mirrored on
+  the left and the reduced block's R0 SRAM route. An M5 obstruction over
+  the failing pin edges did not change it, and the cause has not been
+  found. A fix in the SRAM placement would mean a new start and every branch
+  again from the floorplan.
+- *open* A full-size global route takes more than four hours, most of it in
+  the stock setup repair, which the flow must not weaken. The tool branch's
+  did not finish in one run, and a test with 10 threads instead of 5 gave
+  no faster repair, so a stage may not fit in one run window.
 - *open* CI takes a little longer than the 20 minutes aimed at (21 minutes
   on a loaded machine, see Status).
 
