@@ -242,8 +242,10 @@ what is left counts in the branch's DRC figures. A flat full-size block took
 folder route one at a time (``--serial-stage``), with 12 cores each.
 
 At full size, detailed routing stops in its first iteration with DRT-0255 at
-pins of the six SRAMs placed as drawn (R0), and has not yet routed any
-branch (run record of the full-size global route).
+pins of the six SRAMs placed as drawn (R0). Their 24 nm M4 pins have an M3
+or M5 track passing through them, because the SRAMs are snapped to the site
+grid and not to the track grids; moved off the tracks, they pass the point of failure (run
+record of the full-size global route). No branch has been routed yet.
 
 Constraints
 -----------

@@ -49,10 +49,10 @@ make target it comes from. The full-size figures come from the branches run
 with the flow of commit `a8321c3` and the stitcher of commit `dd7a39d`, on the
 start of commit `f843b44`, judged at detailed placement; the reduced block's
 come from CI. All three full-size branches have passed the clock tree (2.2 to
-4.8 hours). The stock specification branch has passed global routing (4.1
-hours), the stock branch's global route was still repairing after four
-hours, and the tool branch's did not finish. Full-size detailed routing
-stops with DRT-0255 at the pins of the six SRAMs placed as drawn
+4.8 hours). The stock and stock specification branches have passed global
+routing (5.0 and 4.1 hours), and the tool branch's global route did not
+finish. Full-size detailed routing stops with DRT-0255 at the pins of the
+six SRAMs placed as drawn, because tracks pass through their pins
 (`runs/2026-12-22-vector-unit-global-route.md`), so no routed, sign-off or
 final figure exists at full size.
 
@@ -68,10 +68,10 @@ final figure exists at full size.
 | one stitching pass under 15 minutes on the vector unit | met | stitch 101 s, restitch 96 s with three branches running (62 s and 52 s alone) | `runs/2026-12-21-vector-unit-placed-branches.md`, `runs/2026-12-21-vector-unit-tool-branch.md` |
 
 CI (`.ci/run` on a clean clone with an empty HOME) passed at commit
-`bbd2352` in 21 minutes, on a machine that was running three full-size
-global routes at the same time: test 64 s, tiny 526 s and tools 417 s beside
-reduced 1,028 s, then faults 155 s (5 planted faults caught, 2 listed as
-equivalent). That is just over the 20 minutes aimed at.
+`c76cb53` in 16 minutes, on a machine that was running a full-size global
+route and a detailed routing test at the same time: test 35 s, tiny 372 s
+and tools 344 s beside reduced 760 s, then faults 153 s (5 planted faults
+caught, 2 listed as equivalent).
 
 ## Known issues
 
@@ -92,17 +92,18 @@ Parts not built yet and bars not judged:
   `build/vector_unit`, and `make full` resumes from the last one.
 - *open* Full-size detailed routing stops in its first iteration with
   DRT-0255 (maze route cannot find a path) at 32 pins of the six SRAMs that
-  the floorplan places as drawn (R0) on the right side; the six mirrored on
-  the left and the reduced block's R0 SRAM route. An M5 obstruction over
-  the failing pin edges did not change it, and the cause has not been
-  found. A fix in the SRAM placement would mean a new start and every branch
-  again from the floorplan.
-- *open* A full-size global route takes more than four hours, most of it in
-  the stock setup repair, which the flow must not weaken. The tool branch's
-  did not finish in one run, and a test with 10 threads instead of 5 gave
-  no faster repair, so a stage may not fit in one run window.
-- *open* CI takes a little longer than the 20 minutes aimed at (21 minutes
-  on a loaded machine, see Status).
+  the floorplan places as drawn (R0) on the right side. `macros.tcl` snaps
+  the SRAMs to the site grid but not to the M3 and M5 track grids, and at
+  those six an M3 or M5 track passes through the 24 nm pins. With the six
+  moved by 28 and 46 nm off the tracks, the same route passed the point of
+  failure. The fix in `macros.tcl` would mean a new start; moving the six by
+  whole sites before detailed routing in every branch would keep the
+  global routes. Neither is in the flow yet.
+- *open* A full-size global route takes four to five hours (4.1 on the
+  stock specification branch, 5.0 on the stock branch), most of it in the
+  stock setup repair, which the flow must not weaken. The tool branch's did
+  not finish beside the other two, and a test with 10 threads instead of 5
+  gave no faster repair, so it is to run first and alone.
 
 Tool:
 

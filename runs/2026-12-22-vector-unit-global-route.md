@@ -12,9 +12,9 @@ pin access, global routing, `repair_design`, then `repair_timing -setup_margin
 |---|---|---|---|
 | setup endpoints at the start of repair | 1,468 | 1,622 | 1,584 |
 | worst setup slack at the start (ps) | -73.5 | -89.9 | -74.6 |
-| stage result | still repairing when the runs were stopped | done in 243 min | stopped, see below |
-| setup after repair (flow's view) | | -35.2 ps, 563 endpoints, 72 buffers, 1,013 resized | |
-| hold after setup repair | | 56 endpoints, 55 hold buffers | |
+| stage result | done in 297 min | done in 243 min | stopped, see below |
+| setup after repair (flow's view) | -20.1 ps, 81 endpoints, 164 buffers, 1,242 resized | -35.2 ps, 563 endpoints, 72 buffers, 1,013 resized | |
+| hold after setup repair | 84 endpoints, 69 hold buffers | 56 endpoints, 55 hold buffers | |
 
 The stockspec branch's setup repair gave up on its endpoint loop after about
 1,700 iterations, since TNS stopped improving, ran its last sizing pass and
@@ -27,10 +27,19 @@ then its hold repair:
 Took 13592 seconds: repair_timing -setup_margin 0 -hold_margin 15 -repair_tns 100 -verbose
 ```
 
-The stock branch kept improving its TNS slowly, so its loop did not give up:
-it passed 3,000 iterations after more than four hours, with the worst
-endpoint between -24 and -38 ps. Its rate fell from about 14 to about 10
-iterations a minute. Both repairs spent hundreds of iterations on one
+The stock branch kept improving its TNS slowly, so its loop did not give up.
+It went on for about 3,200 iterations and 4.7 hours, at 10 to 18 a minute,
+and ended much closer to setup than the stockspec branch:
+
+```
+    final |  3 | 1242 | 164 | 20 | 252 | +0.2% | -20.095 | -4221.5 | -494.8 | 81 | lane\[6\].u_lane.acc_q\[126\]$_SD...
+[INFO RSZ-0032] Inserted 69 hold buffers.
+Took 16774 seconds: repair_timing -setup_margin 0 -hold_margin 15 -repair_tns 100 -verbose
+```
+
+The repair's stopping rule, which gave up on the stockspec branch and not on
+the stock branch, accounts for much of the setup gap between them at this
+stage. Why the stockspec branch's TNS stalled was not looked into. Both repairs spent hundreds of iterations on one
 accumulator, `lane[1].u_lane.acc_q[125]`, the rows coming back to the same
 area and slack as the repair restored its best state.
 
@@ -66,33 +75,44 @@ SRAM (x = 81.486 um) routed. The fakeram7 pins are 24 nm squares on M4 at
 the macro's edge, inside the macro's full-size M1 to M4 obstruction, and M5
 has vertical tracks at x = 12 + 48k nm. At the R0 columns an M5 track falls
 on the pin (6 nm inside it at 145.206, on its inner edge at 121.716), at the
-MY columns and the reduced block's R0 SRAM none does. To test whether a via
-up to M5 was the trap, the same detailed route was run in a fresh openroad
-on the stockspec global-route database with an M5 obstruction over the pin
-edge of each R0 SRAM (x - 6 to x + 30 nm, full height). It stopped at the
-same point with the same 32 pins failing, so that is not the cause, and the
-cause has not been found. The M5 power straps (pitch 5.4 um) lie 0.25 um
-(x = 121.716) and 2.1 um (x = 145.206) left of the failing pin edges and
-0.9 to 2.7 um from the MY pin edges, which does not separate the two sides
-either (strap places worked out from the grid's pitch and offset counted
-from the core's corner, not read from the database).
+MY columns and the reduced block's R0 SRAM none does. M3 has vertical
+tracks at x = 9 + 36k nm, and one passes through the pins of the R0 buffers
+too, while at every SRAM that routes no M3 or M5 track touches a pin.
 
-The detailed route peaked at 20 GB, so two full-size detailed routes at
-once would need about 40 of the machine's 47 GB.
+Two tests ran the same first iteration in a fresh openroad on the stockspec
+global-route database:
+
+| change before detailed routing | result |
+|---|---|
+| M5 obstruction over the pin edge of each R0 SRAM (x - 6 to x + 30 nm) | same 33 errors on the same 32 pins |
+| each R0 SRAM moved right, the register files by 28 nm and the buffers by 46 nm, so that no M3 or M5 track passes through a pin | first iteration complete in 16 minutes, 22,255 violations, no DRT-0255; stopped there |
+
+We take it that the obstruction left the router its access points on the
+track and only made them unusable, while moving the pins off the tracks
+removed them. This points at the SRAM placement: `macros.tcl` snaps each SRAM to the site grid (54 nm) but not
+to the M3 and M5 track grids, and at the R0 columns a track falls inside the
+24 nm pins. Whole-site moves that clear both grids also exist (the buffers
+one site left, the register files four sites left), worked out but not
+tested.
+
+The first iteration peaked at 20 GB, so two full-size detailed routes at
+once would need about 40 of the machine's 47 GB. The reduced block's first
+iteration ended with 8,305 violations and its route with 2, so the 22,255
+here say nothing yet about the end.
 
 ## What follows
 
-- The placement and orientation of the SRAMs are part of the frozen start.
-  A fix there (other positions for the six R0 SRAMs) means a new start and
-  every branch again from the floorplan. A fix applied before detailed routing
-  alone, the same in every branch, would keep the global routes, but none
-  is known yet.
+- The SRAM placement is part of the frozen start. Fixing `macros.tcl` to
+  keep every pin off the M3 and M5 tracks means a new start and every branch
+  again from the floorplan. Moving the six R0 SRAMs by whole sites before
+  detailed routing, the same in every branch, keeps the global routes that
+  took four to five hours each.
 - A full-size global route takes more than four hours with the stock
   repair, and the tool branch's did not finish in one run. Each stage must
   finish inside one run window, so the tool branch's global route is to be
   run first and alone.
 
-Not run: detailed routing of any branch past its first minutes, final
+Not run: detailed routing of any branch past its first iteration, final
 databases, sign-off, the routed scan length and the chain checker and shift
 test on final databases. The picture shows the stockspec branch after global
 routing, p0 scan flops blue, p1 orange, SRAMs dark.
