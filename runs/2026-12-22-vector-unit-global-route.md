@@ -79,21 +79,20 @@ MY columns and the reduced block's R0 SRAM none does. M3 has vertical
 tracks at x = 9 + 36k nm, and one passes through the pins of the R0 buffers
 too, while at every SRAM that routes no M3 or M5 track touches a pin.
 
-Two tests ran the same first iteration in a fresh openroad on the stockspec
+Three tests ran the same first iteration in a fresh openroad on the stockspec
 global-route database:
 
 | change before detailed routing | result |
 |---|---|
 | M5 obstruction over the pin edge of each R0 SRAM (x - 6 to x + 30 nm) | same 33 errors on the same 32 pins |
 | each R0 SRAM moved right, the register files by 28 nm and the buffers by 46 nm, so that no M3 or M5 track passes through a pin | first iteration complete in 16 minutes, 22,255 violations, no DRT-0255; stopped there |
+| the same by whole sites, the register files 216 nm and the buffers 54 nm left, which puts the pins where the reduced block's R0 SRAM has them against both grids | no DRT-0255 up to 40% of the first iteration; stopped there |
 
 We take it that the obstruction left the router its access points on the
 track and only made them unusable, while moving the pins off the tracks
 removed them. This points at the SRAM placement: `macros.tcl` snaps each SRAM to the site grid (54 nm) but not
 to the M3 and M5 track grids, and at the R0 columns a track falls inside the
-24 nm pins. Whole-site moves that clear both grids also exist (the buffers
-one site left, the register files four sites left), worked out but not
-tested.
+24 nm pins. The whole-site moves keep the SRAMs on the site grid.
 
 The first iteration peaked at 20 GB, so two full-size detailed routes at
 once would need about 40 of the machine's 47 GB. The reduced block's first
