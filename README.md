@@ -60,7 +60,7 @@ final figure exists at full size.
 |---|---|---|---|
 | chains within MAXBITS, balanced where capacity allows, ORDERED intact | met at detailed placement, full size and reduced; final database open | full size: 16 chains, p0 8 x 473 bits (MAXBITS 520), p1 4 x 445 (MAXBITS 445, binding), 2 x 484 and 2 x 483 (MAXBITS 500); chain checker PASS | `runs/2026-12-21-vector-unit-placed-branches.md` |
 | every chain shifts in simulation of the final netlist | met at detailed placement, full size and reduced; final netlist open | full size: 16 chains, 0 mismatches, 64,818 cells | `runs/2026-12-21-vector-unit-placed-branches.md` |
-| functional logic unchanged | met on the reduced stockspec final database; full size open | `signoff` equiv passed (6 of 6) | `runs/2026-12-21-reduced-stockspec.md` |
+| functional logic unchanged | met on the reduced stockspec final database; full size open | `signoff` equiv passed | `runs/2026-12-21-reduced-stockspec.md` |
 | zero shift-mode hold violations at the fast corner | open | hold repair not built | |
 | a lockup latch on every hop that needs one, none elsewhere | met at detailed placement, full size and reduced | full size: 8 latches, 8 hops between clock source points, chain checker PASS | `runs/2026-12-21-vector-unit-placed-branches.md` |
 | routed scan length at least 10% below the stock stitcher | met on the reduced block; full size open | reduced, same start and chains: 4,738 um against 5,865 um, 19.2% below; full size at detailed placement (Manhattan, not the bar): 12,079 um against 18,036 um | `runs/2026-12-21-reduced-stockspec.md`, `runs/2026-12-21-vector-unit-placed-branches.md` |
@@ -96,9 +96,10 @@ Parts not built yet and bars not judged:
   the SRAMs to the site grid but not to the M3 and M5 track grids, and at
   those six an M3 or M5 track passes through the 24 nm pins. With the six
   moved by 28 and 46 nm off the tracks, the same route passed the point of
-  failure. The fix in `macros.tcl` would mean a new start; moving the six by
-  whole sites before detailed routing in every branch would keep the
-  global routes. Neither is in the flow yet.
+  failure, and so did whole-site moves (to 40% of the first iteration).
+  The fix in `macros.tcl` would mean a new start; moving the six by whole
+  sites before detailed routing in every branch would keep the global
+  routes. Neither is in the flow yet.
 - *open* A full-size global route takes four to five hours (4.1 on the
   stock specification branch, 5.0 on the stock branch), most of it in the
   stock setup repair, which the flow must not weaken. The tool branch's did
