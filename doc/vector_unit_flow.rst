@@ -241,11 +241,21 @@ what is left counts in the branch's DRC figures. A flat full-size block took
 20 GB in the first minutes of detailed routing, so the branches of one work
 folder route one at a time (``--serial-stage``), with 12 cores each.
 
-At full size, detailed routing stops in its first iteration with DRT-0255 at
-pins of the six SRAMs placed as drawn (R0). Their 24 nm M4 pins have an M3
-or M5 track passing through them, because the SRAMs are snapped to the site
-grid and not to the track grids; moved off the tracks, they pass the point of failure (run
-record of the full-size global route). No branch has been routed yet.
+At full size, the first detailed routes stopped in their first iteration with
+DRT-0255 at pins of the six SRAMs placed as drawn (R0). Their 24 nm M4 pins
+have an M3 or M5 track passing through them, because ``macros.tcl`` snaps the
+SRAMs to the site grid and not to the track grids; every SRAM whose pins no
+such track crosses had routed, here and on the reduced block. The start is
+frozen, so the fix is not in ``macros.tcl`` but in ``flow/sram_pin_tracks.tcl``,
+which the detailed-routing stage of every branch runs first
+(``PRE_DETAIL_ROUTE_TCL``, passed to that stage alone, so the global routes
+stand). It moves each SRAM whose signal pins an M3 or M5 track crosses toward
+its pin edge by whole sites, to the nearest place where none does, and fails
+if the SRAM would then cover a cell. At full size it moves the three R0
+register files 216 nm (4 sites) and the three R0 lane buffers 54 nm (1 site)
+to the left; the nearest cells are 2 um away. The routing guides near the
+moved pins are that much off, which the detailed router absorbs. The next
+frozen start takes the rule into ``macros.tcl``.
 
 Constraints
 -----------

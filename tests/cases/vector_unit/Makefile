@@ -51,6 +51,11 @@ DRT_ITERATIONS ?= 16
 # that share a work folder route one at a time, with more cores each.
 DRT_CORES ?= 12
 
+# Where an M3 or M5 track crosses an SRAM's 24 nm M4 signal pins, detailed
+# routing stops at those pins (DRT-0255); this hook moves such an SRAM by
+# whole sites first, in every branch alike.
+DRT_HOOK = $(FLOW_DIR)/sram_pin_tracks.tcl
+
 FLOW_ARGS = --config $(FLOW_DIR)/config.mk --design vector_unit \
             --make-arg "DONT_USE_CELLS=$(DONT_USE)" \
             $(foreach file,$(RTL_FILES) $(FLOW_DIR)/vector_unit.sdc,--stage-input synth=$(file)) \
@@ -58,6 +63,7 @@ FLOW_ARGS = --config $(FLOW_DIR)/config.mk --design vector_unit \
               --stage-input floorplan=$(FLOW_DIR)/$(file)) \
             $(foreach file,pre_cts.tcl post_cts.tcl true_clock_means.tcl vector_unit.sdc,--stage-input cts=$(FLOW_DIR)/$(file)) \
             --stage-make-arg detail_route:DETAILED_ROUTE_END_ITERATION=$(DRT_ITERATIONS) \
+            --stage-make-arg detail_route:PRE_DETAIL_ROUTE_TCL=$(DRT_HOOK) --stage-input detail_route=$(DRT_HOOK) \
             --serial-stage detail_route --stage-make-arg detail_route:NUM_CORES=$(DRT_CORES)
 FULL_CORES ?= 8
 FULL      = --work $(REPO_DIR)/build/vector_unit --cores $(FULL_CORES) $(FLOW_ARGS)
