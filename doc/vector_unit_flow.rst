@@ -471,9 +471,9 @@ of p1 nor the ORDERED segments. The wire-length bar is therefore judged
 against a third branch that runs the tool on the chains that the stock branch
 realized.
 
-The reduced stock branch has reached its final database, and the full-size
-one has passed the clock tree. Its routed and sign-off figures go into a run
-record once its final database exists.
+The reduced and full-size stock branches have reached their final databases.
+The full-size branch's routed scan length is 18,910.7 um, and its sign-off
+figures are in the run record of the stock branch routed and judged.
 
 Stock specification branch
 --------------------------

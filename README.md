@@ -46,25 +46,30 @@ every branch from committed files, resuming from kept stage databases.
 
 Each figure names the run record (in `runs/`, which gives its commit) or the
 make target it comes from. The full-size figures come from the branches run
-with the flow of commit `a8321c3` and the stitcher of commit `dd7a39d`, on the
-start of commit `f843b44`, judged at detailed placement; the reduced block's
-come from CI. All three full-size branches have passed the clock tree (2.2 to
-4.8 hours). The stock and stock specification branches have passed global
-routing (5.0 and 4.1 hours), and the tool branch's global route did not
-finish. Full-size detailed routing stops with DRT-0255 at the pins of the
-six SRAMs placed as drawn, because tracks pass through their pins
-(`runs/2026-12-22-vector-unit-global-route.md`), so no routed, sign-off or
-final figure exists at full size.
+with the flow of commit `a8321c3` and the stitcher of commit `dd7a39d` up to
+global routing, and the flow of commit `fab3cfe` from detailed routing on,
+on the start of commit `f843b44`; the reduced block's come from CI.
+
+The stock baseline is routed and judged at full size
+(`runs/2026-12-22-vector-unit-stock-routed.md`, `make judge-stock` and
+`make measure MEASURE_BRANCHES=stock` at commit `fab3cfe`): 20 chains,
+routed scan length 18,910.7 um, functional setup -8.2 ps (slow) and hold
+-0.6 ps (fast), 2 shift-mode register hold misses at the fast corner (worst
+-6.7 ps), 8 router violations at SRAM pins, cell area 9,220.7 um2,
+utilization 59.6%. Detailed routing took 1.5 hours after a five-hour global
+route. The stock specification branch's detailed route and the tool
+branch's global route are running; the tool-side figures below are still
+those at detailed placement.
 
 | bar (vector unit) | state | figure | from |
 |---|---|---|---|
 | chains within MAXBITS, balanced where capacity allows, ORDERED intact | met at detailed placement, full size and reduced; final database open | full size: 16 chains, p0 8 x 473 bits (MAXBITS 520), p1 4 x 445 (MAXBITS 445, binding), 2 x 484 and 2 x 483 (MAXBITS 500); chain checker PASS | `runs/2026-12-21-vector-unit-placed-branches.md` |
 | every chain shifts in simulation of the final netlist | met at detailed placement, full size and reduced; final netlist open | full size: 16 chains, 0 mismatches, 64,818 cells | `runs/2026-12-21-vector-unit-placed-branches.md` |
 | functional logic unchanged | met on the reduced stockspec final database; full size open | `signoff` equiv passed | `runs/2026-12-21-reduced-stockspec.md` |
-| zero shift-mode hold violations at the fast corner | open | hold repair not built | |
+| zero shift-mode hold violations at the fast corner | open; hold repair not built | stock branch (the flow's own hold repair): 2 register misses, worst -6.7 ps | `runs/2026-12-22-vector-unit-stock-routed.md` |
 | a lockup latch on every hop that needs one, none elsewhere | met at detailed placement, full size and reduced | full size: 8 latches, 8 hops between clock source points, chain checker PASS | `runs/2026-12-21-vector-unit-placed-branches.md` |
-| routed scan length at least 10% below the stock stitcher | met on the reduced block; full size open | reduced, same start and chains: 4,738 um against 5,865 um, 19.2% below; full size at detailed placement (Manhattan, not the bar): 12,079 um against 18,036 um | `runs/2026-12-21-reduced-stockspec.md`, `runs/2026-12-21-vector-unit-placed-branches.md` |
-| functional setup, hold and DRC no worse than the stock branch; added cell area within 2% | open; after the tree, in the flow's view, the tool branch is 13.7 ps short of setup where the stock branch meets it | hold buffers 4,412 (tool) against 4,439 (stock) | `runs/2026-12-21-vector-unit-placed-branches.md` |
+| routed scan length at least 10% below the stock stitcher | met on the reduced block; full size open | reduced, same start and chains: 4,738 um against 5,865 um, 19.2% below; full size: stock branch routed 18,910.7 um, stock specification branch not yet routed (at detailed placement, Manhattan, not the bar: 12,079 um against 18,036 um) | `runs/2026-12-21-reduced-stockspec.md`, `runs/2026-12-22-vector-unit-stock-routed.md`, `runs/2026-12-21-vector-unit-placed-branches.md` |
+| functional setup, hold and DRC no worse than the stock branch; added cell area within 2% | open: the stock side is judged, the tool branch is not routed | stock: setup -8.2 ps (slow), hold -0.6 ps (fast), 8 router violations, 9,220.7 um2; after the tree, in the flow's view, the tool branch was 13.7 ps short of setup where the stock branch met it | `runs/2026-12-22-vector-unit-stock-routed.md`, `runs/2026-12-21-vector-unit-placed-branches.md` |
 | one stitching pass under 15 minutes on the vector unit | met | stitch 101 s, restitch 96 s with three branches running (62 s and 52 s alone) | `runs/2026-12-21-vector-unit-placed-branches.md`, `runs/2026-12-21-vector-unit-tool-branch.md` |
 
 CI (`.ci/run` on a clean clone with an empty HOME) passed at commit
@@ -85,21 +90,12 @@ Parts not built yet and bars not judged:
 - *open* Reuse of a previous order after a netlist drop (`restitch
   --previous`) is not built and stops with `E_UNSUPPORTED` (design review 4).
 - *open* The load-store unit is not written.
-- *open* The full-size branches have not been routed, so the routed scan
-  length, the final chain checker and shift test, and `signoff`'s
-  equivalence, DRC and timing of the tool branch against the stock branch
-  are not judged at full size. Each branch's stage databases are kept under
-  `build/vector_unit`, and `make full` resumes from the last one.
-- *open* Full-size detailed routing stops in its first iteration with
-  DRT-0255 (maze route cannot find a path) at 32 pins of the six SRAMs that
-  the floorplan places as drawn (R0) on the right side. `macros.tcl` snaps
-  the SRAMs to the site grid but not to the M3 and M5 track grids, and at
-  those six an M3 or M5 track passes through the 24 nm pins. With the six
-  moved by 28 and 46 nm off the tracks, the same route passed the point of
-  failure, and so did whole-site moves (to 40% of the first iteration).
-  The fix in `macros.tcl` would mean a new start; moving the six by whole
-  sites before detailed routing in every branch would keep the global
-  routes. Neither is in the flow yet.
+- *open* The tool and stock specification branches have not been routed at
+  full size, so the routed scan length bar, the final chain checker and
+  shift test, and `signoff`'s equivalence, DRC and timing of the tool branch
+  against the stock branch are not judged at full size. Each branch's stage
+  databases are kept under `build/vector_unit`, and `make full` resumes from
+  the last one.
 - *open* A full-size global route takes four to five hours (4.1 on the
   stock specification branch, 5.0 on the stock branch), most of it in the
   stock setup repair, which the flow must not weaken. The tool branch's did
@@ -224,6 +220,20 @@ Test blocks and tests:
   endpoint that it cannot fix, not something the stitch brings; why the
   tool branch met such an endpoint after the tree and the stock branch did
   not has not been found.
+- `macros.tcl` snaps the SRAMs to the site grid only, and where an M3 or M5
+  track crossed an SRAM's 24 nm pins, full-size detailed routing stopped
+  with DRT-0255. The frozen start keeps that placement; instead
+  `flow/sram_pin_tracks.tcl` moves such SRAMs by whole sites at the start of
+  detailed routing, in every branch alike (216 nm for three register files
+  and 54 nm for three lane buffers at full size). That is after the power
+  grid and global routing: the M4-M5 supply vias still land on the SRAMs'
+  rails (`signoff` macros and grid passed on the stock branch), and the
+  routing guides at the moved pins are that much off. The rule belongs in
+  `macros.tcl` at the next frozen start.
+- The stock branch's final utilization is 59.6%, against the 65% that the
+  floorplan aimed at: repair and routing added less area than the 12% that
+  the core size allowed for (Vector unit flow, Floorplan). The start
+  is frozen, so the core stays.
 - Detailed routing stops after 16 iterations on every branch, because shorts
   at the fakeram7 pins never clear; what is left counts in the DRC figures.
   ORFS's default is 64, so this departs from the stock flow in the stock
