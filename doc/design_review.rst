@@ -100,7 +100,7 @@ or run that covers it. Rows 16 to 19 come from a second reading of the plan.
      - medium
      - Two branches at a time by memory, and a make target that resumes from
        kept stage databases.
-     - the branch targets resume from content stamps (``flow/orfs_stages.py``); no release run record yet
+     - the branch targets resume from content stamps (``flow/orfs_stages.py``, ``tests/flow/test_orfs_stages.py``); the full-size stock branch was stopped after its tree and its global route and resumed each time from its kept stage databases (run record ``runs/2026-12-22-vector-unit-stock-routed.md``); no release run yet
    * - 13
      - An SRAM capture register misses shift hold by up to 20 ps, and the rule
        against cells on its nets forbade the only fix.
