@@ -88,7 +88,23 @@ total negative slack           -22 ns
 ============================== =====================
 
 The placer packed the smaller core harder, so the limit moved up by 49 ps.
-The repair steps after placement have those 66 ps to close.
+The repair steps after placement had those 66 ps to close.
+
+All three full-size branches reached routing on that start, but its repairs
+ground on. The stock branch's repair after the tree took 2.2 hours and its
+repair at global routing 4.7 hours, and the tool branch's global-route repair
+had not ended after 2.6 hours in one attempt (run records of the stock branch
+through the tree, of the full-size global routes and of the stock branch
+routed). The stock branch met setup in the flow's view after the tree and
+began its global-route repair at -73.5 ps, so global-route parasitics cost
+the worst paths about 74 ps against the placement view. A branch then takes
+about nine hours from synthesis to its final database, longer than one run
+window.
+
+The core clock is therefore 1750 ps: the start's placed limit of 1666 ps plus
+those 74 ps, rounded up to 10 ps. The half-rate clock follows at 3500 ps, and
+synthesis still maps for 1400 ps. Nothing else in the start changed. The
+runs at 1600 ps stay in ``runs/`` with the start they came from.
 
 Floorplan
 ---------
@@ -267,10 +283,10 @@ case analysis for sign-off, and ``flow/test_mode.sdc`` is the shift mode.
 ================== ========================= ======= ====================================
 clock              defined on                period  note
 ================== ========================= ======= ====================================
-``clk``            port ``clk``              1600    uncertainty 30 setup, 10 hold
-``clk_half``       ``u_clkmux_half/Y``       3200    divide by 2 of ``clk``, same
+``clk``            port ``clk``              1750    uncertainty 30 setup, 10 hold
+``clk_half``       ``u_clkmux_half/Y``       3500    divide by 2 of ``clk``, same
                                                      uncertainty
-``clk_half_out``   port ``clk_half_out``     3200    forwarded, times the result port
+``clk_half_out``   port ``clk_half_out``     3500    forwarded, times the result port
 ``scan_clk``       port ``scan_clk``         10000   shift mode only
 ================== ========================= ======= ====================================
 
