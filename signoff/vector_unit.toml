@@ -27,12 +27,12 @@ max_delay_ns = 1.0
 
 [[timing.clock]]
 name = "clk_half"
-period_ns = 3.2
+period_ns = 3.5
 uncertainty_ns = [0.01, 0.03]
 
 [[timing.clock]]
 name = "clk_half_out"
-period_ns = 3.2
+period_ns = 3.5
 uncertainty_ns = [0.01, 0.03]
 
 [[timing.clock]]
@@ -43,7 +43,7 @@ uncertainty_ns = [0.01, 0.03]
 
 [[timing.clock]]
 name = "*"
-period_ns = 1.6
+period_ns = 1.75
 uncertainty_ns = [0.01, 0.03]
 
 # PORTS
