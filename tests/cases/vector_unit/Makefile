@@ -253,9 +253,7 @@ full:
 	$(STAGES) start $(FULL)
 	$(MAKE) stock STOCK_UNTIL=stitch_gp
 	$(MAKE) -j 3 stock tool stockspec
-	$(MAKE) judge-stock judge-tool judge-stockspec
-	$(MAKE) measure
-	$(MAKE) bars
+	$(MAKE) -k judge-stock judge-tool judge-stockspec measure bars
 
 # JUDGING THE FULL-SIZE BRANCHES
 # Each tool in a fresh process on the final database: sign-off (timing,
@@ -270,9 +268,11 @@ SPEC_stockspec = $(FINAL)/stockspec/stockspec.toml
 .PHONY: judge-stock judge-tool judge-stockspec signoff-stock signoff-tool signoff-stockspec \
         chains-tool chains-stockspec measure bars
 
+# make -k: the chain checker and the shift test run even where sign-off
+# fails, and the target still fails if either part does.
 judge-stock: signoff-stock
-judge-tool: signoff-tool chains-tool
-judge-stockspec: signoff-stockspec chains-stockspec
+judge-tool judge-stockspec: judge-%:
+	$(MAKE) -k signoff-$* chains-$*
 
 signoff-stock signoff-tool signoff-stockspec: signoff-%:
 	cd $(REPO_DIR) && signoff run signoff/vector_unit.toml -D branch=$* \
