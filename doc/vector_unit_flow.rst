@@ -270,8 +270,9 @@ its pin edge by whole sites, to the nearest place where none does, and fails
 if the SRAM would then cover a cell. At full size it moves the three R0
 register files 216 nm (4 sites) and the three R0 lane buffers 54 nm (1 site)
 to the left; the nearest cells are 2 um away. The routing guides near the
-moved pins are that much off, which the detailed router absorbs. The next
-frozen start takes the rule into ``macros.tcl``.
+moved pins are that much off, which the detailed router absorbs. The start
+at 1750 ps changed only the clock, so it keeps this hook; the rule belongs
+in ``macros.tcl`` at the next start that changes the floorplan.
 
 Constraints
 -----------
@@ -349,7 +350,9 @@ and the SDC for synthesis, the pin plan, macro placement, scan preparation and
 dont-touch list for the floorplan, and the tree hooks and the SDC for a
 branch's clock tree stage.
 
-The start is frozen. These files form it and are committed together:
+The start is frozen, as of commit ``134a3e9`` (core clock 1750 ps; the
+first freeze, at 1600 ps, was commit ``f843b44``). These files form it and
+are committed together:
 
 - ``tests/cases/vector_unit/rtl/*`` and ``rtl/files.f``
 - ``tests/cases/vector_unit/flow/config.mk``, ``vector_unit.sdc``,

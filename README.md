@@ -45,32 +45,36 @@ every branch from committed files, resuming from kept stage databases.
 ## Status
 
 Each figure names the run record (in `runs/`, which gives its commit) or the
-make target it comes from. The full-size figures come from the branches run
-with the flow of commit `a8321c3` and the stitcher of commit `dd7a39d` up to
-global routing, and the flow of commit `fab3cfe` from detailed routing on,
-on the start of commit `f843b44`; the reduced block's come from CI.
+make target it comes from. The full-size figures come from the start of
+commit `134a3e9` (core clock 1750 ps,
+`runs/2026-12-22-vector-unit-start-1750.md`) and its three branches, run
+with the flow and the stitcher of that commit and judged at commit `2960d6b`
+(`runs/2026-12-22-vector-unit-branches-1750.md`); the reduced block's come
+from CI. The earlier start at 1600 ps and its branches stay in `runs/`:
+their repairs took about nine hours a branch, longer than a run window, which
+is why the clock moved (Vector unit flow, Clock period).
 
-The stock baseline is routed and judged at full size
-(`runs/2026-12-22-vector-unit-stock-routed.md`, `make judge-stock` and
-`make measure MEASURE_BRANCHES=stock` at commit `fab3cfe`): 20 chains,
-routed scan length 18,910.7 um, functional setup -8.2 ps (slow) and hold
--0.6 ps (fast), 2 shift-mode register hold misses at the fast corner (worst
--6.7 ps), 8 router violations at SRAM pins, cell area 9,220.7 um2,
-utilization 59.6%. Detailed routing took 1.5 hours after a five-hour global
-route. The stock specification branch's detailed route and the tool
-branch's global route are running; the tool-side figures below are still
-those at detailed placement.
+At full size the stitcher has run end to end: stitch at global placement
+(37 s), restitch after detailed placement (32 s), then the stock tree,
+routing and final stage. On its final database the independent chain
+checker and the shift test pass, `signoff` finds the logic equivalent to the
+RTL, and its routed scan length is 13,058.8 um against the stock branch's
+19,057.4 um. The wire-length bar is judged on the branch that runs the
+stitcher on the stock branch's own chains: 13,344.8 um against 19,057.4 um, 30.0% below
+(`make bars`). The other comparative bars are met except DRC, missed by one
+router violation at an SRAM pin; the zero shift-hold bar is missed at one
+output port.
 
 | bar (vector unit) | state | figure | from |
 |---|---|---|---|
-| chains within MAXBITS, balanced where capacity allows, ORDERED intact | met at detailed placement, full size and reduced; final database open | full size: 16 chains, p0 8 x 473 bits (MAXBITS 520), p1 4 x 445 (MAXBITS 445, binding), 2 x 484 and 2 x 483 (MAXBITS 500); chain checker PASS | `runs/2026-12-21-vector-unit-placed-branches.md` |
-| every chain shifts in simulation of the final netlist | met at detailed placement, full size and reduced; final netlist open | full size: 16 chains, 0 mismatches, 64,818 cells | `runs/2026-12-21-vector-unit-placed-branches.md` |
-| functional logic unchanged | met on the reduced stockspec final database; full size open | `signoff` equiv passed | `runs/2026-12-21-reduced-stockspec.md` |
-| zero shift-mode hold violations at the fast corner | open; hold repair not built | stock branch (the flow's own hold repair): 2 register misses, worst -6.7 ps | `runs/2026-12-22-vector-unit-stock-routed.md` |
-| a lockup latch on every hop that needs one, none elsewhere | met at detailed placement, full size and reduced | full size: 8 latches, 8 hops between clock source points, chain checker PASS | `runs/2026-12-21-vector-unit-placed-branches.md` |
-| routed scan length at least 10% below the stock stitcher | met on the reduced block; full size open | reduced, same start and chains: 4,738 um against 5,865 um, 19.2% below; full size: stock branch routed 18,910.7 um, stock specification branch not yet routed (at detailed placement, Manhattan, not the bar: 12,079 um against 18,036 um) | `runs/2026-12-21-reduced-stockspec.md`, `runs/2026-12-22-vector-unit-stock-routed.md`, `runs/2026-12-21-vector-unit-placed-branches.md` |
-| functional setup, hold and DRC no worse than the stock branch; added cell area within 2% | open: the stock side is judged, the tool branch is not routed | stock: setup -8.2 ps (slow), hold -0.6 ps (fast), 8 router violations, 9,220.7 um2; after the tree, in the flow's view, the tool branch was 13.7 ps short of setup where the stock branch met it | `runs/2026-12-22-vector-unit-stock-routed.md`, `runs/2026-12-21-vector-unit-placed-branches.md` |
-| one stitching pass under 15 minutes on the vector unit | met | stitch 101 s, restitch 96 s with three branches running (62 s and 52 s alone) | `runs/2026-12-21-vector-unit-placed-branches.md`, `runs/2026-12-21-vector-unit-tool-branch.md` |
+| chains within MAXBITS, balanced where capacity allows, ORDERED intact | met, full size (final database) and reduced | 16 chains, p0 8 x 473 bits (MAXBITS 520), p1 4 x 445 (MAXBITS 445, binding), 2 x 484 and 2 x 483 (MAXBITS 500); chain checker PASS | `runs/2026-12-22-vector-unit-branches-1750.md` |
+| every chain shifts in simulation of the final netlist | met, full size and reduced | 16 chains, 976 shift cycles on 68,167 cells, no mismatch | `runs/2026-12-22-vector-unit-branches-1750.md` |
+| functional logic unchanged | met, full size and reduced | `signoff` equiv passed on the tool branch (with scan enable at 0) | `runs/2026-12-22-vector-unit-branches-1750.md` |
+| zero shift-mode hold violations at the fast corner | missed | register hold met in both branches (tool +5.8 ps), but the output hold at `clk_half_out` misses by 190.1 ps (4 of 79 output endpoints), a fault of the test-mode SDC; hold repair is not built | `runs/2026-12-22-vector-unit-branches-1750.md` |
+| a lockup latch on every hop that needs one, none elsewhere | met, full size (final database) and reduced | 8 latches, 8 hops between clock source points, chain checker PASS | `runs/2026-12-22-vector-unit-branches-1750.md` |
+| routed scan length at least 10% below the stock stitcher | met, full size and reduced | at 1750 ps, same start and chains: 13,344.8 um against 19,057.4 um, 30.0% below; at 1600 ps 13,404.9 um against 18,910.7 um, 29.1% below; reduced block 4,738 um against 5,865 um, 19.2% below | `runs/2026-12-22-vector-unit-branches-1750.md`, `runs/2026-12-22-vector-unit-stockspec-routed.md`, `runs/2026-12-21-reduced-stockspec.md` |
+| functional setup, hold and DRC no worse than the stock branch; added cell area within 2% | setup, hold and area met; DRC missed by one violation | setup at the slow corner -1.5 ps on 3 endpoints against -7.3 ps on 25; hold met in both; cell area +0.02%; router violations 9 against 8 by `signoff`'s count (8 in both by the router's own), all shorts at SRAM pin edges | `runs/2026-12-22-vector-unit-branches-1750.md` (`make bars`) |
+| one stitching pass under 15 minutes on the vector unit | met | stitch 37 s, restitch 32 s, with the other branches running | `runs/2026-12-22-vector-unit-branches-1750.md` |
 
 CI (`.ci/run` on a clean clone with an empty HOME) passed at commit
 `c76cb53` in 16 minutes, on a machine that was running a full-size global
@@ -90,20 +94,15 @@ Parts not built yet and bars not judged:
 - *open* Reuse of a previous order after a netlist drop (`restitch
   --previous`) is not built and stops with `E_UNSUPPORTED` (design review 4).
 - *open* The load-store unit is not written.
-- *open* The tool and stock specification branches have not been routed at
-  full size, so the routed scan length bar, the final chain checker and
-  shift test, and `signoff`'s equivalence, DRC and timing of the tool branch
-  against the stock branch are not judged at full size. Each branch's stage
-  databases are kept under `build/vector_unit`, and `make full` resumes from
-  the last one.
-- *open* A full-size global route takes four to five hours (4.1 on the
-  stock specification branch, 5.0 on the stock branch), most of it in the
-  stock setup repair, which the flow must not weaken. The tool branch's did
-  not finish beside the other two, and a test with 10 threads instead of 5
-  gave no faster repair, so it is to run first and alone.
-
-Tool:
-
+- *open* The DRC bar is missed by one: `signoff` counts 9 router violations
+  on the tool branch and 8 on the stock branch at 1750 ps (the router's own
+  final count is 8 in both). Every one is a short within 20 nm of a fakeram7
+  pin edge, in both branches: on M5, two nets on the same track just outside
+  an SRAM's pin edge over 50 to 160 nm; on M4, a net's wire against the
+  SRAM's obstruction. No fix has been tried yet; one that clears the SRAM
+  pins would serve both branches.
+- *open* The zero shift-hold bar is missed at full size only by the output
+  hold at `clk_half_out`, which the test-mode SDC times wrongly (below).
 - With a time budget the search stops by the clock, so two runs on machines
   of different speed can give different orders. Runs that finish inside the
   budget, as every full-size pass so far has, are repeatable.
@@ -165,12 +164,17 @@ Test blocks and tests:
 - The flow's stitch stages pass the functional SDC to the stitcher
   (`--func-sdc`, which finds synchronizer first stages) but do not list it
   among their stamped inputs, so an SDC change does not rerun a stitch.
-  Adding it would rerun every full-size branch from its stitch, so it waits
-  until these branches are judged.
+  The clock change reran every stage from synthesis anyway; the fix, which
+  reruns every branch from its stitch, waits for the next change that
+  does.
 - The help text of `hodden check` says that it traces every chain; it
   checks a SCANDEF against the export and the rules, as the tool
   specification now says. The package is a stamped input of the tool
   branch, so the fix waits with the one above.
+- The stage databases of the 1600 ps runs were lost with their machine
+  before the stock specification branch was judged, so that branch has a
+  routed scan length and no sign-off, chain checker or shift test on its
+  final database.
 - The shift test holds every input other than the clocks, `test_mode` and
   `scan_en` at 0, so the active-low resets stay asserted while the chains
   shift. With scan enable held, no flop's D path is selected, so this hides
@@ -203,23 +207,21 @@ Test blocks and tests:
   clock). That view puts the half-rate registers about 220 ps early at the
   slow corner, so the flow cannot see a core-to-half hold miss there; only
   sign-off can.
-- The full-size tree stage took 2.2 hours on the stock branch, 3.9 on the
-  stock specification branch and 4.8 on the tool branch, side by side: setup repair
-  over about 1,300 endpoints (ORFS's default `TNS_END_PERCENT` of 100, kept
-  because the stock repair must not be weakened), then about 4,400 hold
-  buffers, most of them on shift hops. With routing, a full-size branch takes
-  more than eight hours.
-- The tool branch's setup repair after the tree sat near -28 ps on one
-  accumulator for hundreds of iterations, which the other two branches did
-  not do, and ended after about 2,300 iterations 13.7 ps short in the flow's
-  view (the stock branch met it, the stock specification branch ended
-  10.5 ps short). The stock branch's first global-route repair, stopped
-  part way, did the same: about -24 ps on one accumulator for
-  several hundred iterations, its log rows coming back to the same area and
-  slack again and again. So the stall is how `repair_timing` works on an
-  endpoint that it cannot fix, not something the stitch brings; why the
-  tool branch met such an endpoint after the tree and the stock branch did
-  not has not been found.
+- At 1600 ps the full-size tree stage took 2.2 to 4.8 hours and global
+  routing four to five, most of it in setup repair over about 1,300
+  endpoints (ORFS's default `TNS_END_PERCENT` of 100, kept because the stock
+  repair must not be weakened), so a branch took about nine hours. The
+  start moved to 1750 ps, where a branch takes 1.1 to 1.7 hours from its
+  stitch to its final database.
+- The tool branch's setup repair is slower than the stock branch's and ends
+  further from its goal in the flow's view: at 1600 ps after the tree
+  (13.7 ps short where the stock branch met it), and at 1750 ps at global
+  routing (44 minutes against 10, ending 9.8 ps short with `RSZ-0062`, where
+  the stock branch met it). At sign-off the tool branch's setup is the
+  better one (-1.5 ps against -7.3 ps). The stock branch's repair showed the
+  same stall on one accumulator at 1600 ps, so this is how `repair_timing`
+  works on an endpoint that it cannot fix; why the tool branch meets such
+  endpoints more often has not been found.
 - `macros.tcl` snaps the SRAMs to the site grid only, and where an M3 or M5
   track crossed an SRAM's 24 nm pins, full-size detailed routing stopped
   with DRT-0255. The frozen start keeps that placement; instead
@@ -228,12 +230,14 @@ Test blocks and tests:
   and 54 nm for three lane buffers at full size). That is after the power
   grid and global routing: the M4-M5 supply vias still land on the SRAMs'
   rails (`signoff` macros and grid passed on the stock branch), and the
-  routing guides at the moved pins are that much off. The rule belongs in
-  `macros.tcl` at the next frozen start.
-- The stock branch's final utilization is 59.6%, against the 65% that the
-  floorplan aimed at: repair and routing added less area than the 12% that
-  the core size allowed for (Vector unit flow, Floorplan). The start
-  is frozen, so the core stays.
+  routing guides at the moved pins are that much off. The start of
+  `134a3e9` changed only the clock and kept this hook, so that the
+  floorplan stayed the same; the rule still belongs in `macros.tcl`.
+- The final utilization is 58.5% in both branches at 1750 ps (59.6% on
+  the stock branch at 1600 ps), against the 65% that the floorplan aimed
+  at: repair and routing added less area than the 12% that the core size
+  allowed for (Vector unit flow, Floorplan). The core was kept when the
+  clock moved.
 - Detailed routing stops after 16 iterations on every branch, because shorts
   at the fakeram7 pins never clear; what is left counts in the DRC figures.
   ORFS's default is 64, so this departs from the stock flow in the stock
@@ -253,10 +257,14 @@ Test blocks and tests:
   an output delay still fails the `constrained` check. Tying the spare
   outputs low is planned with the port buffers.
 - In shift mode `signoff` finds an output hold miss at `clk_half_out` (250 ps
-  at the slow corner on the reduced block). The test-mode SDC times that port
-  as an output that the tester holds, on the shift clock, while in shift mode
-  it carries the inverted shift clock itself. Changing the test-mode SDC
-  would rerun both stitches, since the stitcher reads it.
+  at the slow corner on the reduced block; at full size 186 ps on the stock
+  branch and 190 ps on the tool branch at the fast corner). The test-mode
+  SDC times that port as an output that the tester holds, on the shift
+  clock, while in shift mode it carries the inverted shift clock itself.
+  Changing the test-mode SDC would rerun both stitches, since the stitcher
+  reads it. The same SDC holds `res_ready` with a 4 ns input delay on the
+  shift clock, and the setup miss from it (about 150 ps at the slow corner
+  in both branches) was not looked into.
 - `signoff` on a reduced final database fails its `rtl`, `power` and `ir`
   checks by construction, because the bench and RTL are the full size.
 - The vector unit's divider flop `div2_q` was a scan flop, and the tree hook
