@@ -281,15 +281,17 @@ Times are in ps and capacitances in fF. ``flow/vector_unit.sdc`` is the
 functional SDC that the flow reads, ``flow/func_mode.sdc`` adds the functional
 case analysis for sign-off, and ``flow/test_mode.sdc`` is the shift mode.
 
-================== ========================= ======= ====================================
-clock              defined on                period  note
-================== ========================= ======= ====================================
-``clk``            port ``clk``              1750    uncertainty 30 setup, 10 hold
-``clk_half``       ``u_clkmux_half/Y``       3500    divide by 2 of ``clk``, same
-                                                     uncertainty
-``clk_half_out``   port ``clk_half_out``     3500    forwarded, times the result port
-``scan_clk``       port ``scan_clk``         10000   shift mode only
-================== ========================= ======= ====================================
+========================== ========================= ======= ====================================
+clock                      defined on                period  note
+========================== ========================= ======= ====================================
+``clk``                    port ``clk``              1750    uncertainty 30 setup, 10 hold
+``clk_half``               ``u_clkmux_half/Y``       3500    divide by 2 of ``clk``, same
+                                                             uncertainty
+``clk_half_out``           port ``clk_half_out``     3500    forwarded, times the result port
+``scan_clk``               port ``scan_clk``         10000   shift mode only
+``clk_half_out_shift``     port ``clk_half_out``     10000   shift mode only, the shift clock
+                                                             forwarded through the half-rate mux
+========================== ========================= ======= ====================================
 
 The half-rate clock is created on the mux output rather than on the divider,
 because the tree builder crashes on a generated clock at a divider's own
@@ -322,7 +324,10 @@ that the flow repairs the paths that join the chains to them. A stock chain
 that ends on a falling-edge flop has half a period to its port, which missed a
 40% budget by 200 ps in the first full-size tree run, so they get 10%. In
 shift mode every port is timed on ``scan_clk`` at its mean arrival with 40% of
-the 10 ns period each way.
+the 10 ns period each way, except ``clk_half_out``, which carries the shift
+clock there and is a generated clock of its own. Until commit ``7008dac`` the
+test-mode SDC timed it as a held output, and sign-off found an output hold
+miss of about 190 ps on it at the fast corner in every branch.
 
 The exceptions, each with its reason in the SDC:
 

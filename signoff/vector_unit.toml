@@ -25,6 +25,14 @@ sdc = ["tests/cases/vector_unit/flow/test_mode.sdc"]
 [timing]
 max_delay_ns = 1.0
 
+# The forwarded shift clock leaves on the port of clk_half_out, so its entry
+# comes first: an entry matches a clock by name or by source port.
+[[timing.clock]]
+name = "clk_half_out_shift"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.01, 0.03]
+
 [[timing.clock]]
 name = "clk_half"
 period_ns = 3.5

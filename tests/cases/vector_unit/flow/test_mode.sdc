@@ -8,6 +8,16 @@ create_clock -name scan_clk -period $shift_period [get_ports scan_clk]
 set_clock_uncertainty -setup 30 [get_clocks scan_clk]
 set_clock_uncertainty -hold 10 [get_clocks scan_clk]
 
+# FORWARDED CLOCK
+# In shift mode clk_half_out carries the shift clock that leaves the
+# half-rate mux, so it is a clock here as in the functional SDC, not an
+# output that the tester holds. The master clock is named, because OpenSTA
+# did not finish (in 17 minutes) looking for it behind the mux.
+create_generated_clock -name clk_half_out_shift -source [get_pins u_clkmux_half/Y] -master_clock scan_clk -divide_by 1 \
+  [get_ports clk_half_out]
+set_clock_uncertainty -setup 30 [get_clocks clk_half_out_shift]
+set_clock_uncertainty -hold 10 [get_clocks clk_half_out_shift]
+
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
@@ -40,7 +50,7 @@ set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
 # The tester holds them during shift. They are timed on the shift clock so
 # that no path is left unconstrained.
 set held_inputs [get_ports {cmd_valid cmd_op[*] cmd_mask[*] cmd_addr[*] cmd_acc[*] cmd_data[*] cmd_tag[*] res_ready}]
-set held_outputs [get_ports {cmd_ready core_status[*] res_valid res_data[*] res_lane* res_tag[*] res_last half_status[*] clk_half_out}]
+set held_outputs [get_ports {cmd_ready core_status[*] res_valid res_data[*] res_lane* res_tag[*] res_last half_status[*]}]
 set_input_delay {*}$outside -max [expr {0.40 * $shift_period}] $held_inputs
 set_input_delay {*}$outside -min 0 $held_inputs
 set_output_delay {*}$outside -max [expr {0.40 * $shift_period}] $held_outputs
