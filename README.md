@@ -62,15 +62,15 @@ RTL, and its routed scan length is 13,058.8 um against the stock branch's
 19,057.4 um. The wire-length bar is judged on the branch that runs the
 stitcher on the stock branch's own chains: 13,344.8 um against 19,057.4 um, 30.0% below
 (`make bars`). The other comparative bars are met except DRC, missed by one
-router violation at an SRAM pin; the zero shift-hold bar is missed at one
-output port.
+router violation at an SRAM pin; the zero shift-hold bar is missed at the
+scan outputs of three chains.
 
 | bar (vector unit) | state | figure | from |
 |---|---|---|---|
 | chains within MAXBITS, balanced where capacity allows, ORDERED intact | met, full size (final database) and reduced | 16 chains, p0 8 x 473 bits (MAXBITS 520), p1 4 x 445 (MAXBITS 445, binding), 2 x 484 and 2 x 483 (MAXBITS 500); chain checker PASS | `runs/2026-12-22-vector-unit-branches-1750.md` |
 | every chain shifts in simulation of the final netlist | met, full size and reduced | 16 chains, 976 shift cycles on 68,167 cells, no mismatch | `runs/2026-12-22-vector-unit-branches-1750.md` |
 | functional logic unchanged | met, full size and reduced | `signoff` equiv passed on the tool branch (with scan enable at 0) | `runs/2026-12-22-vector-unit-branches-1750.md` |
-| zero shift-mode hold violations at the fast corner | missed | register hold met in both branches (tool +5.8 ps), but the output hold at `clk_half_out` misses by 190.1 ps (4 of 79 output endpoints), a fault of the test-mode SDC; hold repair is not built | `runs/2026-12-22-vector-unit-branches-1750.md` |
+| zero shift-mode hold violations at the fast corner | missed | register hold met in every branch (tool +5.8 ps); output hold at the scan outputs misses by 56.1 ps at 3 of the tool branch's 16 (45.3 ps at 2 in the stock branch), each a chain that ends on a half-rate falling-edge register; hold repair is not built | `runs/2026-12-22-vector-unit-branches-1750.md` (`signoff` timing with the test-mode SDC of commit `e445744`) |
 | a lockup latch on every hop that needs one, none elsewhere | met, full size (final database) and reduced | 8 latches, 8 hops between clock source points, chain checker PASS | `runs/2026-12-22-vector-unit-branches-1750.md` |
 | routed scan length at least 10% below the stock stitcher | met, full size and reduced | at 1750 ps, same start and chains: 13,344.8 um against 19,057.4 um, 30.0% below; at 1600 ps 13,404.9 um against 18,910.7 um, 29.1% below; reduced block 4,738 um against 5,865 um, 19.2% below | `runs/2026-12-22-vector-unit-branches-1750.md`, `runs/2026-12-22-vector-unit-stockspec-routed.md`, `runs/2026-12-21-reduced-stockspec.md` |
 | functional setup, hold and DRC no worse than the stock branch; added cell area within 2% | setup, hold and area met; DRC missed by one violation | setup at the slow corner -1.5 ps on 3 endpoints against -7.3 ps on 25; hold met in both; cell area +0.02%; router violations 9 against 8 by `signoff`'s count (8 in both by the router's own), all shorts at SRAM pin edges | `runs/2026-12-22-vector-unit-branches-1750.md` (`make bars`) |
@@ -101,8 +101,14 @@ Parts not built yet and bars not judged:
   an SRAM's pin edge over 50 to 160 nm; on M4, a net's wire against the
   SRAM's obstruction. No fix has been tried yet; one that clears the SRAM
   pins would serve both branches.
-- *open* The zero shift-hold bar is missed at full size only by the output
-  hold at `clk_half_out`, which the test-mode SDC times wrongly (below).
+- *open* The zero shift-hold bar is missed at full size at the scan
+  outputs: 3 of the tool branch's 16 chains (56.1 ps at the fast corner)
+  and 2 of the stock branch's 20 (45.3 ps) end on a half-rate register
+  clocked on the falling edge. In shift mode such a register sees the shift
+  clock inverted, launches on the edge at which the tester samples, and is
+  clocked ahead of the mean arrival that the scan outputs are timed from.
+  Hold repair (above) or a domain order that ends no chain on such a
+  register would fix it; neither is built.
 - With a time budget the search stops by the clock, so two runs on machines
   of different speed can give different orders. Runs that finish inside the
   budget, as every full-size pass so far has, are repeatable.
@@ -256,15 +262,17 @@ Test blocks and tests:
   configuration lists them under `[[allow]]`, but an undriven output with
   an output delay still fails the `constrained` check. Tying the spare
   outputs low is planned with the port buffers.
-- In shift mode `signoff` finds an output hold miss at `clk_half_out` (250 ps
-  at the slow corner on the reduced block; at full size 186 ps on the stock
-  branch and 190 ps on the tool branch at the fast corner). The test-mode
-  SDC times that port as an output that the tester holds, on the shift
-  clock, while in shift mode it carries the inverted shift clock itself.
-  Changing the test-mode SDC would rerun both stitches, since the stitcher
-  reads it. The same SDC holds `res_ready` with a 4 ns input delay on the
-  shift clock, and the setup miss from it (about 150 ps at the slow corner
-  in both branches) was not looked into.
+- The test-mode SDC timed `clk_half_out` as an output that the tester
+  holds, while in shift mode it carries the shift clock, and `signoff`
+  found an output hold miss of about 190 ps on it at the fast corner in
+  every full-size branch. It is now a generated clock in shift mode. The
+  full-size figures of the bar table come from a `signoff` timing run with
+  the new SDC on the final databases that the old one had judged; the
+  stitcher reads this SDC, so the hodden branches' stamps will rerun their
+  stitch, which has not been run with it at full size (CI runs it on the
+  reduced block). The same SDC holds `res_ready` with a 4 ns input delay
+  on the shift clock, and the setup miss from it (about 150 ps at the slow
+  corner in every branch) was not looked into.
 - `signoff` on a reduced final database fails its `rtl`, `power` and `ir`
   checks by construction, because the bench and RTL are the full size.
 - The vector unit's divider flop `div2_q` was a scan flop, and the tree hook

@@ -119,6 +119,37 @@ tool:  fail endpoints/func: 8 endpoints are unconstrained: scan_out[18], scan_ou
   ended both routes at 8; sign-off counts 9 on the tool branch, two of them
   on the same pair of nets 16 nm apart.
 
+## Shift mode with `clk_half_out` as a clock
+
+The test-mode SDC of these runs timed `clk_half_out` as an output that the
+tester holds, while in shift mode it carries the shift clock. The next
+commit, `e445744`, makes it a generated clock there (`clk_half_out_shift`, master
+`scan_clk`; without the named master OpenSTA had not finished the shift
+mode after 17 minutes) and gives sign-off its 10 ns period. `signoff run
+signoff/vector_unit.toml -D branch=BRANCH --only timing --out
+build/signoff-shiftclk/BRANCH` on the same final databases then gave:
+
+| shift mode, fast corner | stock | tool | stock specification |
+|---|---|---|---|
+| register hold | met | met | met |
+| output hold | -45.3 ps, 2 of 82 endpoints | -56.1 ps, 3 of 78 | -68.0 ps, 2 of 82 |
+
+```
+stock:     fail output_hold/shift/FF: -0.045323 ns (at least 0), u_result.capture_q[36]$_SDFFE_NN0P_/QN to scan_out[11]; 2 of 82 endpoints miss, by 0.08102 ns in all
+tool:      fail output_hold/shift/FF: -0.056078 ns (at least 0), u_result.capture_q[129]$_SDFFE_NN0P_/QN to scan_out[17]; 3 of 78 endpoints miss, by 0.1272 ns in all
+stockspec: fail output_hold/shift/FF: -0.067989 ns (at least 0), u_result.capture_q[30]$_SDFFE_NN0P_/QN to scan_out[11]; 2 of 82 endpoints miss, by 0.1045 ns in all
+```
+
+Every remaining miss is a chain that ends on a half-rate register clocked
+on the falling edge (`capture_q`, `parity_fall_q`): in shift mode those see
+the shift clock inverted through the half-rate mux, so they launch on the
+edge at which the tester samples, and their clock arrives ahead of the mean
+arrival that the scan-out ports are timed from, since the core tree carries
+the balance buffers. In the tool branch these are chains c0, c8 and c15
+(`scan_out[0]`, `[10]` and `[17]`). The sdc check passes with the new
+clock entry; the other results of these runs are the same as in the full
+sign-off runs above.
+
 ## Stage times
 
 | stage | stock | tool | stock specification |
