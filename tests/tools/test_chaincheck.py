@@ -271,6 +271,20 @@ def test_sdc_without_shift_clock_is_not_a_pass():
     assert status == 2 and "no clock is defined on the shift clock port" in output, output
 
 
+def test_forwarded_clock_on_an_output_port_passes():
+    # A generated clock whose source is a port, as the vector unit's
+    # clk_half_out in shift mode, belongs to no clock gate.
+    db = database()
+    sdc = variant_text(CASE / "test_mode.sdc", [(
+        "create_clock -name scan_clk -period 10000 [get_ports scan_clk]\n",
+        "create_clock -name scan_clk -period 10000 [get_ports scan_clk]\n"
+        "create_generated_clock -name dout_clk -source [get_ports scan_clk] -master_clock scan_clk "
+        "-divide_by 1 [get_ports dout]\n")], "forwarded_clock.sdc")
+    status, output = check(db, "forwarded_clock", sdc=sdc)
+    assert status == 0, output
+    assert output.rstrip().endswith("CHAINCHECK PASS"), output
+
+
 # BALANCE RULE
 
 def test_balance_is_feasible_without_segments():

@@ -52,6 +52,10 @@ foreach clock [all_clocks] {
     continue
   }
   foreach source [$clock sources] {
+    # a generated clock on a port (a forwarded clock) belongs to no gate
+    if {[$source is_top_level_port]} {
+      continue
+    }
     set owner [sta::sta_to_db_inst [$source instance]]
     foreach gate $gates {
       if {[lindex $gate 0] eq [$owner getName]} {
