@@ -48,9 +48,10 @@ Each figure names the run record (in `runs/`, which gives its commit) or the
 make target it comes from. The full-size figures come from the start of
 commit `134a3e9` (core clock 1750 ps,
 `runs/2026-12-22-vector-unit-start-1750.md`) and its three branches, run
-with the flow and the stitcher of that commit and judged at commit `2960d6b`
-(`runs/2026-12-22-vector-unit-branches-1750.md`); the reduced block's come
-from CI. The earlier start at 1600 ps and its branches stay in `runs/`:
+with the flow and the stitcher of that commit, judged at commits `2960d6b`
+and `84e8ed3`, and their shift-mode timing judged again with the test-mode
+SDC of commit `e445744` (`runs/2026-12-22-vector-unit-branches-1750.md`);
+the reduced block's come from CI. The earlier start at 1600 ps and its branches stay in `runs/`:
 their repairs took about nine hours a branch, longer than a run window, which
 is why the clock moved (Vector unit flow, Clock period).
 
@@ -60,8 +61,8 @@ routing and final stage. On its final database the independent chain
 checker and the shift test pass, `signoff` finds the logic equivalent to the
 RTL, and its routed scan length is 13,058.8 um against the stock branch's
 19,057.4 um. The wire-length bar is judged on the branch that runs the
-stitcher on the stock branch's own chains: 13,344.8 um against 19,057.4 um, 30.0% below
-(`make bars`). The other comparative bars are met except DRC, missed by one
+stitcher on the stock branch's own chains: 13,344.8 um against
+19,057.4 um, 30.0% below (`make bars`). The other comparative bars are met except DRC, missed by one
 router violation at an SRAM pin; the zero shift-hold bar is missed at the
 scan outputs of three chains.
 
@@ -109,6 +110,9 @@ Parts not built yet and bars not judged:
   clocked ahead of the mean arrival that the scan outputs are timed from.
   Hold repair (above) or a domain order that ends no chain on such a
   register would fix it; neither is built.
+
+Tool:
+
 - With a time budget the search stops by the clock, so two runs on machines
   of different speed can give different orders. Runs that finish inside the
   budget, as every full-size pass so far has, are repeatable.
