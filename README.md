@@ -78,9 +78,8 @@ scan outputs of three chains.
 | one stitching pass under 15 minutes on the vector unit | met | stitch 37 s, restitch 32 s, with the other branches running | `runs/2026-12-22-vector-unit-branches-1750.md` |
 
 CI (`.ci/run` on a clean clone with an empty HOME) passed at commit
-`c76cb53` in 16 minutes, on a machine that was running a full-size global
-route and a detailed routing test at the same time: test 35 s, tiny 372 s
-and tools 344 s beside reduced 760 s, then faults 153 s (5 planted faults
+`736dddd` in 11 minutes on an otherwise idle machine: test 36 s, tiny 257 s
+and tools 225 s beside reduced 493 s, then faults 119 s (5 planted faults
 caught, 2 listed as equivalent).
 
 ## Known issues
