@@ -292,7 +292,9 @@ Test blocks and tests:
   may not override parameters; the reduced configuration ran once on an
   edited copy.
 - The half-rate divider is held by the half-rate reset synchronizer's output
-  in the core domain, which the crossing check may flag; not yet run.
+  in the core domain. `signoff`'s crossings check passed on all three
+  full-size branches at 1750 ps
+  (`runs/2026-12-22-vector-unit-branches-1750.md`).
 - In zero-delay simulation the half-rate registers see core registers after
   their shared edge, so the cycle in which a reset drops an entry is one off
   against the netlist.
