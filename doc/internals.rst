@@ -41,6 +41,11 @@ module              entry points
                     ``check_scandef_runs(runs, snapshot, spec, library) -> list[str]``
 ``sdc``             ``write_test_sdc(spec, plan, snapshot) -> str``
 ``report``          ``write_report(plan, snapshot, spec) -> (str, dict)``
+``repair_hold``     ``read_timing(path) -> Timing``, ``choose_string(deficit, setup_room, fast, slow,
+                    max_cells, derate)``, ``plan_round(fast, slow, library, scan_outs, margin,
+                    ...) -> (repairs, left, next_index)``, ``make_round_changes(repairs, timing,
+                    library, spec_sha256) -> list[dict]``, ``repair_hold_pass(args) -> int``;
+                    delay cells come from ``library.read_delay_timing(library, liberty_paths)``
 ``cli``             ``main(argv) -> int``
 =================== ==========================================================================
 

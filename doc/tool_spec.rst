@@ -552,3 +552,203 @@ differs from the water level, every element left out of scan with its reason,
 and the search's time and last gain. ``report.json`` holds the same under the
 keys ``partitions``, ``chains``, ``latches``, ``excluded``, ``search`` and
 ``notes``.
+
+Shift-hold repair
+-----------------
+
+``hodden repair-hold`` runs on the routed block after the flow's final
+stage. It times shift mode at the fast corner for hold and at the slow corner
+for setup, pads every scan hop and scan output that misses hold with delay
+cells in front of its scan load, routes the changed nets again, extracts and
+times again, for three rounds at most. The timer, OpenRCX, the legalizer and
+the routers only measure and carry out. The pass picks every cell and place
+itself and calls no repair command of the flow.
+
+.. code-block:: text
+
+    hodden repair-hold --db 6_final.odb --spec SCAN.toml --library libraries/asap7.toml \
+        --liberty-fast LIB ... --liberty-slow LIB ... --sdc TEST.sdc \
+        --rcx-rules $FLOW_HOME/platforms/asap7/rcx_patterns.rules \
+        [--platform-tcl setRC.tcl fastroute.tcl] --out DIR \
+        [--margin PS] [--rounds N] [--max-cells N] [--derate F] [--threads N] \
+        [--route-iterations N] \
+        [--signoff-fast TSV] [--signoff-slow TSV]
+
+====================== ======== ======================================================
+option                 default  meaning
+====================== ======== ======================================================
+``--margin``           1.0      hold slack (ps) that every scan endpoint must reach,
+                                and setup slack that no string may go below
+``--rounds``           3        repair rounds, 1 to 3
+``--max-cells``        6        delay cells in one string
+``--derate``           0.05     derate assumed when a string's delay is estimated
+``--platform-tcl``     none     the kit's RC and routing-layer scripts, sourced before
+                                the ECO route and extraction (ORFS's routing-layer
+                                variables are taken from the database where unset)
+``--threads``          3        threads of the routers and of extraction
+``--route-iterations`` 2        last iteration of the ECO detailed route
+``--signoff-fast``     none     sign-off's timing facts (``sta.tsv``) at the fast
+                                corner
+``--signoff-slow``     none     the same at the slow corner
+====================== ======== ======================================================
+
+Timing
+~~~~~~
+
+Each corner is timed in its own openroad process, set up as sign-off sets up
+its timer: that corner's Liberty files only, parasitics read before the SDC
+and again after it, ``::clock_tree_built`` set while the SDC is sourced (so
+port budgets taken at the mean clock arrival pick the same register), every
+clock propagated, on-chip variation, recovery, removal and clock-gating
+checks on. The derates come from the test-mode SDC. Parasitics come from
+OpenRCX with ``--rcx-rules`` and the via resistances held in the database,
+one extraction for both corners.
+
+The Liberty files are read through run-time copies in which the clock gates'
+open-gate arc (the arc from the clock to the gated output whose condition
+holds with every input high) has no ``when`` condition. OpenSTA cannot prove
+such a condition in shift mode and would time no register behind a gate.
+Sign-off makes the same copies.
+
+Hold is read at every endpoint of the fast corner and setup at every endpoint
+of the slow corner, one path each.
+
+Scan endpoints
+~~~~~~~~~~~~~~
+
+A hold check is on a scan endpoint when its pin is the scan-in pin of a scan
+cell, the data pin of a lockup latch, or a scan-out port of the
+specification. Hold misses at other endpoints are reported as ``not_scan``
+and left alone.
+
+Repair
+~~~~~~
+
+Each scan endpoint under the margin gets a delay string in front of its pin.
+The pin is taken off its net, the first cell's input takes its place on that
+net, and the last cell drives the pin. The string serves that scan load
+alone, so a tap that also drives functional loads keeps them, with one
+delay-cell input in place of the scan load, and no functional path gains
+delay. A miss launched by an SRAM boundary register is repaired at the next
+element's scan-in pin in the same way.
+
+The string is the smallest by area, from the library description's delay
+cells, that covers the deficit (margin minus slack) and leaves the
+endpoint's setup slack at the slow corner at or above the margin. Cell delays
+are read from the Liberty files at run time. For hold the estimate takes the
+faster edge of each cell at a 5 ps input slew, the next cell's input as its
+only load and the early derate, which is the least delay the string can have.
+For setup it takes the slower edge at an 80 ps slew, 1 fF of wire on every
+stage, 4 fF at the end and the late derate. Where no string within
+``--max-cells`` covers the deficit, the reason is ``length``. Where every one
+that does would break setup, it is ``setup``.
+
+A later round puts a further string in front of the same pin, so the merged
+change list holds one string for each endpoint.
+
+Placement and routing
+~~~~~~~~~~~~~~~~~~~~~
+
+The cells are placed at the endpoint pin, or for a port at the nearest point
+one row inside the core. Filler cells are removed in a window around each
+insertion, 1.5 um plus twice the string's width (area over row height) to
+either side, one row below and two above, clipped to the core. Windows less
+than 1 um apart are merged, because the placer's filler command does not see
+the fillers that it added for an earlier window in the same session. The new cells are legalized with every other placed cell
+locked, each cell then gets its own placement status back, the windows are
+filled again, and ``check_placement`` must pass.
+
+The edits are replayed inside incremental global routing, so that the global
+router reroutes only the nets they change. Those nets lose their detailed
+wires, and the detailed router, which keeps routed nets through its first
+iterations, routes them. It stops after its third iteration (0 to
+``--route-iterations``), because the next one rips up routed nets. A fresh
+detailed-routing session reports violations of its own on nets that the flow
+routed (on the tiny block the same 36 spacing violations on clock nets with
+a non-default rule, with or without an edit), and a later iteration would
+reroute those nets, clock trunks included. The report therefore counts the
+violations on edited nets and cells apart from the others, and counts every
+net outside the edit whose wiring changed. Both must be zero.
+
+The block is then extracted and timed again.
+
+Dont-touch and SRAM boundary cells keep their place and master. Where the
+endpoint's cell, the driving cell or the net is dont-touch, the cell is
+lifted for the edit and restored in the same change list.
+
+Margin
+~~~~~~
+
+The pass's slack and sign-off's are compared endpoint by endpoint on the same
+database. The margin is the largest amount by which the pass's slack exceeds
+sign-off's, rounded up to a whole picosecond, and at least 1 ps, so that a
+slack that prints as zero is never taken as met.
+
+On the vector unit's routed tool-branch database (6_final, 68,167 cells),
+with the test-mode SDC that sign-off read, the pass's first-round slack
+equals sign-off's to the printed femtosecond at all 15,598 hold endpoints of
+the fast corner and all 15,602 setup endpoints of the slow corner. The
+extracted SPEF is the same file as sign-off's but for its date line, and the
+Liberty copies are the same files. The difference is therefore 0 ps, and the
+margin is 1 ps. With the kit's Liberty files read unchanged, the same
+comparison loses 519 hold endpoints behind the clock gate and differs by
+0.485 ps at 32 scan endpoints, which is why the copies are made. After the
+repair, sign-off's own extraction and timing of the repaired database gave
+the same hold slack as the pass's last round at all 15,598 endpoints.
+
+Outputs
+~~~~~~~
+
+=================== ============================================================
+file                contents
+=================== ============================================================
+``repaired.odb``    the repaired and routed database
+``changes.jsonl``   the change list, against the input database
+``changes_N.jsonl`` the change list of round N, against the database before it
+``report.txt``      the report, ``report.json`` the same in JSON
+``endpoints.tsv``   hold and setup slack (ps) of every scan endpoint in each round
+``timing_N_*.tsv``  the timer's facts of round N at each corner
+``round_N.drc.rpt`` the detailed router's violations after round N
+=================== ============================================================
+
+The change list uses the ops of the stitch (header fingerprint, lift,
+disconnect, remove and add filler, add instance, connect, place, legalize,
+restore). ``hodden replay`` of it on the input database gives the netlist and
+the delay cells' places of ``repaired.odb``. Routing is not part of it.
+
+``report.txt`` gives the cells added, for each round the worst scan hold
+slack and the count under the margin and under zero, the worst setup slack,
+the setup misses and hold misses that the pass created, the detailed
+router's violations (all, and those on edited nets and cells) and the other
+nets it rerouted, every endpoint under the margin with its slack
+before and after, its string and the reason it is left, the comparison with
+sign-off, and the time of each step.
+
+================ ==============================================================
+reason           meaning
+================ ==============================================================
+``not_scan``     the hold check is not on a scan endpoint
+``setup``        every string long enough for hold would leave setup below the
+                 margin at the slow corner
+``length``       the deficit needs more cells than ``--max-cells``
+``rounds``       still under the margin after the last round
+================ ==============================================================
+
+Exit status is 0 when every scan endpoint meets the margin after the last
+round and the pass created no setup or hold miss, no violation on an edited
+net or cell and no reroute of another net. Otherwise it is 1, and the
+database, list and report are still written. Errors give status 2, write nothing and leave the input database as
+it was. Besides ``E_INPUT``, ``E_SPEC``, ``E_TOOL`` and ``E_REPLAY``:
+
+==================== ==========================================================
+code                 cause
+==================== ==========================================================
+``E_UNROUTED``       a signal net with two or more pins has no detailed routing
+``E_PARASITICS``     the RC rules cannot be read, or a routed net has no
+                     parasitics
+``E_LIBRARY``        the library description names no delay cell, or a delay
+                     cell is missing from a corner's Liberty files
+``E_SDC``            the test-mode SDC fails, or defines no clock on the shift
+                     clock port
+``E_PLACEMENT``      ``check_placement`` fails after the edits
+==================== ==========================================================

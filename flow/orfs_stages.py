@@ -27,7 +27,10 @@ SEED_FILES = ["1_synth.odb", "1_synth.sdc", "1_2_yosys.v", "1_2_yosys.sdc",
               "2_floorplan.odb", "2_floorplan.sdc"]
 
 BRANCH_STAGES = ["seed", "stitch_gp", "resize", "detail_place", "cts", "global_route",
-                 "detail_route", "final"]
+                 "detail_route", "repair", "final"]
+
+# A stage that shares another's lock, because both run detailed routing
+LOCK_NAMES = {"repair": "detail_route"}
 
 # make arguments that change run time but not results
 NEUTRAL_ARGUMENTS = {"NUM_CORES"}
@@ -157,7 +160,7 @@ class Flow:
         if name in self.serial_stages:
             # one branch at a time in this work folder
             (self.work / "locks").mkdir(parents=True, exist_ok=True)
-            lock = open(self.work / "locks" / f"{name}.lock", "w")
+            lock = open(self.work / "locks" / f"{LOCK_NAMES.get(name, name)}.lock", "w")
             print(f"[{variant}] {name}: waiting for the other branches' {name}", flush=True)
             fcntl.flock(lock, fcntl.LOCK_EX)
         print(f"[{variant}] {name}: running", flush=True)
@@ -211,7 +214,7 @@ class Flow:
                                   outputs, " ".join(targets))
         return upstream
 
-    def branch(self, name, at_gp, after_dp, after_stitch=None):
+    def branch(self, name, at_gp, after_dp, after_stitch=None, after_route=None):
         start = self.start("base")
         self.report("base")
         source = self.results("base")
@@ -254,11 +257,23 @@ class Flow:
         record = self.stage(name, "global_route", record,
                             lambda: self.run_make(name, ["do-5_1_grt"], "global_route"),
                             ["5_1_grt.odb"])
-        record = self.stage(name, "detail_route", record,
-                            lambda: self.run_make(name, ["do-5_2_route", "do-5_3_fillcell",
-                                                         "do-5_route", "do-5_route.sdc"],
-                                                  "detail_route"),
-                            ["5_route.odb", "5_route.sdc"])
+        def detail_route():
+            self.run_make(name, ["do-5_2_route", "do-5_3_fillcell", "do-5_route", "do-5_route.sdc"],
+                          "detail_route")
+            if after_route:
+                shutil.move(self.results(name) / "5_route.odb",
+                            self.results(name) / "5_route.unrepaired.odb")
+
+        # With an after-route command, detailed routing keeps its database
+        # apart, and the repair stage writes the one that the final stage reads.
+        routed = "5_route.unrepaired.odb" if after_route else "5_route.odb"
+        record = self.stage(name, "detail_route", record, detail_route, [routed, "5_route.sdc"],
+                            "repair" if after_route else "")
+        if after_route:
+            record = self.stage(name, "repair", record,
+                                lambda: self.run_hook(name, after_route, "5_route.unrepaired.odb",
+                                                      "5_route.odb"),
+                                ["5_route.odb"], after_route)
         record = self.stage(name, "final", record,
                             lambda: self.run_make(name, ["do-finish", "do-gds"], "final"),
                             ["6_final.odb", "6_final.gds", "6_final.v", "6_final.sdc"])
@@ -297,6 +312,9 @@ def main(argv):
     parser.add_argument("--after-stitch",
                         help="shell command that every branch runs on its detailed placement database "
                              "after --after-dp")
+    parser.add_argument("--after-route",
+                        help="shell command that edits the routed and filled database, as the repair "
+                             "stage before the final stage")
     parser.add_argument("--script", help="Tcl script that run executes in an ORFS session")
     parser.add_argument("--until", choices=BRANCH_STAGES,
                         help="branch stage after which the branch stops")
@@ -318,7 +336,7 @@ def main(argv):
         if args.name == "base":
             parser.error("the branch name base is the start's own")
         try:
-            flow.branch(args.name, args.at_gp, args.after_dp, args.after_stitch)
+            flow.branch(args.name, args.at_gp, args.after_dp, args.after_stitch, args.after_route)
         except Stop:
             flow.report(args.name)
     return 0

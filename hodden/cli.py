@@ -59,7 +59,8 @@ def _liberty_list(paths) -> str:
 OPENROAD_TIMEOUT_S = 1800
 
 
-def run_openroad(script: Path, variables: dict[str, str], log: Path, expect: Path | None = None) -> None:
+def run_openroad(script: Path, variables: dict[str, str], log: Path, expect: Path | None = None,
+                 timeout: float | None = None) -> None:
     """Run one Tcl script in openroad; any failure becomes a HoddenError with the end of the log."""
     executable = shutil.which("openroad")
     if executable is None:
@@ -70,7 +71,7 @@ def run_openroad(script: Path, variables: dict[str, str], log: Path, expect: Pat
     environment.update(variables)
     # OpenSTA can loop for ever on some generated clocks, so a step that
     # overruns its limit fails the pass instead of hanging it.
-    limit = float(os.environ.get("HODDEN_OPENROAD_TIMEOUT", OPENROAD_TIMEOUT_S))
+    limit = float(os.environ.get("HODDEN_OPENROAD_TIMEOUT", timeout or OPENROAD_TIMEOUT_S))
     with open(log, "w") as stream:
         try:
             result = subprocess.run([executable, "-no_init", "-no_splash", "-exit", str(script)],
@@ -290,6 +291,17 @@ def replay_command(args) -> int:
     return 0
 
 
+def repair_hold_command(args) -> int:
+    from hodden import repair_hold
+
+    for name, default in (("margin", repair_hold.MARGIN_PS), ("rounds", repair_hold.ROUNDS),
+                          ("max_cells", repair_hold.MAX_CELLS), ("derate", repair_hold.DERATE),
+                          ("route_iterations", repair_hold.ROUTE_ITERATIONS)):
+        if getattr(args, name) is None:
+            setattr(args, name, default)
+    return repair_hold.repair_hold_pass(args)
+
+
 # COMMAND LINE
 
 def _parser() -> argparse.ArgumentParser:
@@ -325,6 +337,28 @@ def _parser() -> argparse.ArgumentParser:
     command.add_argument("--snapshot")
     command.add_argument("--out", help="directory for the snapshot and check.txt")
     command.set_defaults(handler=check_command)
+
+    command = commands.add_parser("repair-hold", help="pad shift-mode hold misses on the routed block")
+    command.add_argument("--db", required=True, help="routed database (.odb)")
+    command.add_argument("--spec", required=True, help="scan specification (TOML)")
+    command.add_argument("--library", required=True, help="library description (TOML)")
+    command.add_argument("--liberty-fast", nargs="+", required=True, help="Liberty files of the fast corner")
+    command.add_argument("--liberty-slow", nargs="+", required=True, help="Liberty files of the slow corner")
+    command.add_argument("--sdc", required=True, help="test-mode SDC with its derates")
+    command.add_argument("--rcx-rules", required=True, help="OpenRCX rules of the platform")
+    command.add_argument("--platform-tcl", nargs="+", default=[],
+                         help="the platform's RC and routing-layer scripts, sourced before routing and extraction")
+    command.add_argument("--out", required=True, help="output directory")
+    command.add_argument("--margin", type=float, default=None, help="hold and setup margin in ps")
+    command.add_argument("--rounds", type=int, default=None, help="repair rounds, at most 3")
+    command.add_argument("--max-cells", type=int, default=None, help="delay cells in one string")
+    command.add_argument("--derate", type=float, default=None, help="derate assumed when choosing a string")
+    command.add_argument("--threads", type=int, default=3, help="threads for routing and extraction")
+    command.add_argument("--route-iterations", type=int, default=None,
+                         help="last iteration of the ECO detailed route")
+    command.add_argument("--signoff-fast", help="sign-off's timing facts at the fast corner, for comparison")
+    command.add_argument("--signoff-slow", help="sign-off's timing facts at the slow corner, for comparison")
+    command.set_defaults(handler=repair_hold_command)
 
     command = commands.add_parser("replay", help="apply a change list to the database it was made on")
     command.add_argument("--db", required=True)

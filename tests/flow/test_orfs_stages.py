@@ -113,14 +113,14 @@ def test_changed_input_content_reruns_but_touch_does_not(tmp_path, monkeypatch):
 
 
 
-def run_two_branches(flow):
-    """Runs detail_route on branches a and b at once; returns their (begin, end) spans."""
+def run_two_branches(flow, stages=("detail_route", "detail_route")):
+    """Runs a stage on branches a and b at once; returns their (begin, end) spans."""
     import threading
     import time
 
     spans = {}
 
-    def branch(variant):
+    def branch(variant, stage):
         results = flow.results(variant)
         results.mkdir(parents=True, exist_ok=True)
 
@@ -130,9 +130,9 @@ def run_two_branches(flow):
             (results / "out.txt").write_text(variant)
             spans[variant] = (begin, time.monotonic())
 
-        flow.stage(variant, "detail_route", None, recipe, ["out.txt"])
+        flow.stage(variant, stage, None, recipe, ["out.txt"])
 
-    threads = [threading.Thread(target=branch, args=(name,)) for name in ("a", "b")]
+    threads = [threading.Thread(target=branch, args=(name, stage)) for name, stage in zip(("a", "b"), stages)]
     for thread in threads:
         thread.start()
     for thread in threads:
@@ -143,6 +143,13 @@ def run_two_branches(flow):
 def test_serial_stage_runs_one_branch_at_a_time(tmp_path, monkeypatch):
     flow = make_flow(tmp_path, monkeypatch, "--serial-stage", "detail_route")
     first, second = run_two_branches(flow)
+    assert second[0] >= first[1]
+
+
+def test_repair_waits_for_another_branch_s_detail_route(tmp_path, monkeypatch):
+    # both run the detailed router, whose memory allows one at a time
+    flow = make_flow(tmp_path, monkeypatch, "--serial-stage", "detail_route", "--serial-stage", "repair")
+    first, second = run_two_branches(flow, ("detail_route", "repair"))
     assert second[0] >= first[1]
 
 
@@ -176,7 +183,7 @@ def hook(tmp_path, name):
             f'cat "$BRANCH_IN_ODB" > "$BRANCH_OUT_ODB" && echo {name} >> "$BRANCH_OUT_ODB"')
 
 
-def run_branch(tmp_path, monkeypatch, after_dp=None, after_stitch=None):
+def run_branch(tmp_path, monkeypatch, after_dp=None, after_stitch=None, after_route=None):
     """Runs the real branch stages with make faked; returns the new events."""
     events = tmp_path / "events.txt"
     events.touch()
@@ -203,13 +210,54 @@ def run_branch(tmp_path, monkeypatch, after_dp=None, after_stitch=None):
 
     monkeypatch.setattr(flow, "start", start)
     monkeypatch.setattr(flow, "run_make", run_make)
-    Flow.branch(flow, "b", hook(tmp_path, "at_gp"), after_dp, after_stitch)
+    Flow.branch(flow, "b", hook(tmp_path, "at_gp"), after_dp, after_stitch, after_route)
     return events.read_text().splitlines()[seen:], flow
 
 
 def test_after_stitch_is_passed_to_the_branch(tmp_path, monkeypatch):
     flow = make_flow(tmp_path, monkeypatch, "--after-dp", "restitch", "--after-stitch", "ports")
-    assert flow.branch_arguments == ("b", "true", "restitch", "ports")
+    assert flow.branch_arguments == ("b", "true", "restitch", "ports", None)
+
+
+def test_after_route_is_passed_to_the_branch(tmp_path, monkeypatch):
+    flow = make_flow(tmp_path, monkeypatch, "--after-route", "repair")
+    assert flow.branch_arguments == ("b", "true", None, None, "repair")
+
+
+def test_after_route_edits_the_routed_database_before_the_final_stage(tmp_path, monkeypatch):
+    events, flow = run_branch(tmp_path, monkeypatch, after_route=hook(tmp_path, "repair"))
+    route = events.index("make do-5_route.sdc")
+    repair = events[route + 1].split()
+    assert repair[:3] == ["repair", "5_route.unrepaired.odb", "5_route.odb"], events
+    assert repair[3] == "do-5_route", events
+    assert events[route + 2] == "make do-finish", events
+    results = flow.results("b")
+    assert (results / "5_route.unrepaired.odb").read_text().splitlines()[-1] == "do-5_route"
+    assert (results / "5_route.odb").read_text().splitlines()[-1] == "repair"
+    assert flow.stamp_path("b", "repair").exists()
+
+    # a second run finds both stages up to date
+    events, _ = run_branch(tmp_path, monkeypatch, after_route=hook(tmp_path, "repair"))
+    assert events == [], events
+
+
+def test_branch_without_after_route_has_no_repair_stage(tmp_path, monkeypatch):
+    events, flow = run_branch(tmp_path, monkeypatch)
+    assert not any(event.startswith("repair") for event in events)
+    results = flow.results("b")
+    assert (results / "5_route.odb").read_text().splitlines()[-1] == "do-5_route"
+    assert not (results / "5_route.unrepaired.odb").exists()
+    assert not flow.stamp_path("b", "repair").exists()
+
+
+def test_failing_after_route_stops_before_the_final_stage(tmp_path, monkeypatch):
+    with pytest.raises(orfs_stages.subprocess.CalledProcessError):
+        run_branch(tmp_path, monkeypatch, after_route="exit 3")
+    flow = make_flow(tmp_path, monkeypatch)
+    assert flow.stamp_path("b", "detail_route").exists()
+    assert not flow.stamp_path("b", "repair").exists()
+    events = (tmp_path / "events.txt").read_text().splitlines()
+    assert "make do-finish" not in events
 
 
 def test_after_stitch_runs_on_the_after_dp_result_before_the_place_stage(tmp_path, monkeypatch):

@@ -11,7 +11,7 @@ ORFS      := $(MAKE) --no-print-directory -C $(FLOW_HOME) \
              DESIGN_CONFIG=$(TINY_DIR)/config.mk WORK_HOME=$(WORK) \
              DONT_USE_CELLS='$(DONT_USE)' NUM_CORES=4
 
-.PHONY: synth place route place-from-gp tcl-test clean
+.PHONY: synth place route place-from-gp route-from-place repair-hold tcl-test clean
 
 synth:
 	mkdir -p $(WORK)
@@ -28,6 +28,15 @@ route: place
 # 3_3_place_gp.odb written into WORK by another tool is kept as it is.
 place-from-gp:
 	time $(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+
+# The clock tree, routing and final stage by name, after place-from-gp.
+route-from-place:
+	time $(ORFS) do-cts do-route do-finish
+
+# Shift-hold repair on the stitched and routed block, judged by the timer
+# in a fresh process. HOLD_WORK moves its work folder.
+repair-hold: place
+	HOLD_SOURCE=$(WORK) $(TINY_DIR)/repair_hold.sh
 
 tcl-test: place route
 	$(ROOT)/tests/tcl/run_tests.sh

@@ -59,7 +59,8 @@ FLOW_ARGS = --config $(FLOW_DIR)/config.mk --design vector_unit \
               --stage-input floorplan=$(FLOW_DIR)/$(file)) \
             --stage-input place_gp=$(FLOW_DIR)/protect_cells.tcl \
             $(foreach file,pre_cts.tcl post_cts.tcl true_clock_means.tcl vector_unit.sdc,--stage-input cts=$(FLOW_DIR)/$(file)) \
-            --serial-stage detail_route --stage-make-arg detail_route:NUM_CORES=$(DRT_CORES) \
+            --serial-stage detail_route --serial-stage repair \
+            --stage-make-arg detail_route:NUM_CORES=$(DRT_CORES) \
             --after-stitch "$(SCAN_PORTS)" \
             $(foreach file,scan_ports.sh scan_ports.tcl,--stage-input detail_place=$(REPO_DIR)/flow/$(file))
 FULL_CORES ?= 8
@@ -133,7 +134,12 @@ CI_SCANDEF  = $(CI_RESULTS)/hodden_restitch/scan.def
 CI_DB       = $(CI_RESULTS)/3_place.odb
 
 # A change in the tool or its inputs reruns both passes.
-CI_TOOL_FILES = $(wildcard $(REPO_DIR)/hodden/*.py $(REPO_DIR)/hodden/tcl/*.tcl) \
+# The stitch passes do not read the repair pass's code, so a change there
+# reruns only the repair stage.
+REPAIR_CODE  = $(wildcard $(REPO_DIR)/hodden/repair_hold*.py $(REPO_DIR)/hodden/tcl/repair_hold*.tcl)
+HODDEN_CODE  = $(wildcard $(REPO_DIR)/hodden/*.py $(REPO_DIR)/hodden/tcl/*.tcl)
+STITCH_CODE  = $(filter-out $(REPAIR_CODE),$(HODDEN_CODE))
+CI_TOOL_FILES = $(STITCH_CODE) \
                 $(REPO_DIR)/libraries/asap7.toml $(REPO_DIR)/flow/hodden_branch.sh \
                 $(CI_SPEC) $(FLOW_DIR)/test_mode.sdc $(FLOW_DIR)/vector_unit.sdc
 CI_TOOL_INPUTS = $(foreach file,$(CI_TOOL_FILES), \
@@ -203,11 +209,12 @@ ci-reduced:
 # be in the same folder.
 STOCKSPEC_REDUCED_WORK ?= $(REPO_DIR)/build/vector_unit_reduced
 STOCKSPEC_REDUCED       = --work $(STOCKSPEC_REDUCED_WORK) --cores 4 --make-arg LANES=2 $(FLOW_ARGS)
-STOCKSPEC_TOOL_FILES    = $(wildcard $(REPO_DIR)/hodden/*.py $(REPO_DIR)/hodden/tcl/*.tcl) \
+STOCKSPEC_TOOL_FILES    = $(STITCH_CODE) \
                           $(REPO_DIR)/libraries/asap7.toml $(REPO_DIR)/flow/hodden_branch.sh \
                           $(FLOW_DIR)/test_mode.sdc $(FLOW_DIR)/vector_unit.sdc
 
-# $(call stockspec_branch,WORK,STAGE_ARGS,BLOCK_SPEC,BUDGET)
+# $(call stockspec_branch,WORK,STAGE_ARGS,BLOCK_SPEC,BUDGET[,repair])
+# With a fifth argument the branch runs the shift-hold repair after routing.
 # The start may be rebuilt after the specification is traced, so the stitch
 # first compares its own start with the one that the stock branch began from.
 define stockspec_branch
@@ -222,21 +229,26 @@ define stockspec_branch
 	    $(REPO_DIR)/flow/hodden_branch.sh stitch $(1)/results/asap7/vector_unit/stockspec/stockspec.toml \
 	    $(FLOW_DIR)/test_mode.sdc $(FLOW_DIR)/vector_unit.sdc $(4)" \
 	  --after-dp "$(REPO_DIR)/flow/hodden_branch.sh restitch $(1)/results/asap7/vector_unit/stockspec/stockspec.toml \
-	    $(FLOW_DIR)/test_mode.sdc $(FLOW_DIR)/vector_unit.sdc $(4)"
+	    $(FLOW_DIR)/test_mode.sdc $(FLOW_DIR)/vector_unit.sdc $(4)" \
+	  $(if $(5),$(REPAIR_INPUTS) --stage-input repair=$(1)/results/asap7/vector_unit/stockspec/stockspec.toml \
+	    --after-route "$(REPAIR_HOLD) $(1)/results/asap7/vector_unit/stockspec/stockspec.toml \
+	    $(FLOW_DIR)/test_mode.sdc $(FLOW_DIR)/vector_unit.sdc")
 endef
 
 .PHONY: stockspec stockspec-reduced
 
 stockspec:
-	$(call stockspec_branch,$(REPO_DIR)/build/vector_unit,$(FULL),$(CASE_DIR)/scan_full.toml,300)
+	$(call stockspec_branch,$(REPO_DIR)/build/vector_unit,$(FULL),$(CASE_DIR)/scan_full.toml,300,repair)
 
 stockspec-reduced:
 	$(call stockspec_branch,$(STOCKSPEC_REDUCED_WORK),$(STOCKSPEC_REDUCED),$(CASE_DIR)/scan_reduced.toml,60)
 
 # TOOL BRANCH
 # hodden stitch at global placement and restitch after detailed placement,
-# then the same stock steps as the stock branch, to the final database.
-TOOL_FILES  = $(wildcard $(REPO_DIR)/hodden/*.py $(REPO_DIR)/hodden/tcl/*.tcl) \
+# then the same stock steps as the stock branch, and hodden repair-hold on
+# the routed and filled database before the final stage. The stock branch
+# has no repair stage.
+TOOL_FILES  = $(STITCH_CODE) \
               $(REPO_DIR)/libraries/asap7.toml $(REPO_DIR)/flow/hodden_branch.sh \
               $(CASE_DIR)/scan_full.toml $(FLOW_DIR)/test_mode.sdc $(FLOW_DIR)/vector_unit.sdc
 TOOL_INPUTS = $(foreach file,$(TOOL_FILES),--stage-input stitch_gp=$(file) --stage-input detail_place=$(file))
@@ -244,10 +256,19 @@ TOOL_ARGS   = $(CASE_DIR)/scan_full.toml $(FLOW_DIR)/test_mode.sdc $(FLOW_DIR)/v
 
 .PHONY: tool full
 
+# REPAIR_INPUTS, the files that the shift-hold repair stage depends on
+REPAIR_FILES  = $(HODDEN_CODE) $(REPO_DIR)/libraries/asap7.toml $(REPO_DIR)/flow/hodden_branch.sh \
+                $(FLOW_DIR)/test_mode.sdc
+REPAIR_INPUTS = $(foreach file,$(REPAIR_FILES),--stage-input repair=$(file))
+# The ECO route and extraction take the threads of detailed routing.
+REPAIR_HOLD   = HODDEN_THREADS=$(DRT_CORES) $(REPO_DIR)/flow/hodden_branch.sh repair-hold
+
 tool:
-	$(STAGES) branch $(FULL) --name tool $(TOOL_INPUTS) \
+	$(STAGES) branch $(FULL) --name tool $(TOOL_INPUTS) $(REPAIR_INPUTS) \
+	  --stage-input repair=$(CASE_DIR)/scan_full.toml \
 	  --at-gp "$(REPO_DIR)/flow/hodden_branch.sh stitch $(TOOL_ARGS)" \
-	  --after-dp "$(REPO_DIR)/flow/hodden_branch.sh restitch $(TOOL_ARGS)"
+	  --after-dp "$(REPO_DIR)/flow/hodden_branch.sh restitch $(TOOL_ARGS)" \
+	  --after-route "$(REPAIR_HOLD) $(TOOL_ARGS)"
 
 # EVERY FULL-SIZE RESULT
 # The third branch needs the stock branch's stitch, so that comes first, and

@@ -1,0 +1,563 @@
+hodden user guide
+=================
+
+hodden stitches the scan chains of a placed ASAP7 block inside an ORFS flow.
+It orders the flops by placement, keeps each partition's flops in its own
+chains, balances the chains under their MAXBITS, and puts a lockup latch
+wherever a chain crosses from one clock to another. It stitches at global
+placement and again from the legal positions after detailed placement, and
+on the routed block it pads the shift-mode hold misses of the scan paths. A
+Python package makes every decision, and a thin Tcl layer inside
+``openroad`` reads the database and applies the edits. These notes are for
+block owners. The rules and algorithms are in the tool specification.
+
+Installing
+----------
+
+The package needs Python 3.11 and nothing outside the standard library.
+``openroad`` must be on ``PATH``, and ``FLOW_HOME`` must point at ORFS with
+the asap7 platform. From the repository:
+
+.. code-block:: sh
+
+    python3 -m venv build/venv
+    build/venv/bin/pip install -e .
+    export PATH=$PWD/build/venv/bin:$PATH
+    hodden --help
+
+Every command takes ``--help``. ``python3 -m hodden`` with the repository on
+``PYTHONPATH`` works as well, which is how the flow scripts call it.
+
+Place in the flow
+-----------------
+
+The passes sit between the ORFS steps as below. Each pass reads one database
+and writes a new one into its own output folder, and we copy that back over
+the stage's database before the next step. The stock targets (``make
+place``, ``make route``) rebuild a stage when its inputs look newer, and can
+overwrite a database that hodden wrote, so the steps after a pass are run by
+their ``do-`` targets, which skip the dependency check.
+
+==================================== ======================== ======================= ==========================
+after the ORFS step                  pass                     reads                   written back as
+==================================== ======================== ======================= ==========================
+``do-3_3_place_gp``                  ``hodden stitch``        ``3_3_place_gp.odb``    ``3_3_place_gp.odb``
+``do-3_5_place_dp``                  ``hodden restitch``      ``3_5_place_dp.odb``    input of the port step
+restitch                             ``flow/scan_ports.sh``   the restitched database ``3_5_place_dp.odb``
+``do-finish`` (``6_final.odb``)      ``hodden repair-hold``   ``6_final.odb``         ``repaired.odb``
+any                                  ``hodden check``         any stage               (report only)
+a rerun of a stage                   ``hodden replay``        the rerun's database    the stitched database
+==================================== ======================== ======================= ==========================
+
+Before the stitch
+    The netlist must be scan-ready. Every flop to be scanned is already a
+    scan cell (``SDFH`` or ``SDFL``), SE is on the scan enable, and SI is
+    open. The scan ports exist and are placed by the pin plan, with no
+    driver or load on them. Synthesis must not use ``DFFHQx4`` or
+    ``DFFLQx4``, which have no scan twin, and the platform sets
+    ``DONT_USE_CELLS`` after the design config is read, so the list goes on
+    make's command line. A flop with an asynchronous reset has no scan twin
+    on this kit either. The vector unit and the tiny block swap their flops
+    in a ``POST_FLOORPLAN_TCL`` hook (``scan_ready.tcl``), one net-for-net
+    rebuild per flop, and leave SI open so that no shared tie pulls the
+    flops together in placement.
+
+Stitch at global placement
+    ``hodden stitch`` on ``3_3_place_gp.odb``. Keep the input as
+    ``3_3_place_gp.start.odb``, because replay needs it, and copy
+    ``stitched.odb`` over ``3_3_place_gp.odb``. Then run
+    ``do-3_4_place_resized do-3_5_place_dp``. New latches are placed beside
+    their launching flop and left to the flow's legalization.
+
+Restitch after detailed placement
+    ``hodden restitch`` on ``3_5_place_dp.odb`` with ``--scandef`` naming
+    the stitch's ``scan.def``. It reorders the present chains from the legal
+    positions and legalizes any moved latch with every other cell locked.
+
+Scan-port buffering
+    The stitchers join the scan ports straight to flops and latches, which
+    sign-off's electrical check fails. After the restitch the vector unit's
+    flow runs ``flow/scan_ports.sh IN_PATTERN OUT_PATTERN BUFFER TIE``. It
+    gives every scan input that feeds a chain a buffer of its own, drives
+    every scan output that ends a chain through a buffer, ties each spare
+    scan output low, legalizes the new cells and runs ``check_placement``.
+    The script runs ORFS's ``run`` target, so it needs three variables:
+    ``ORFS_MAKE`` (the block's ORFS make command), ``BRANCH_IN_ODB`` (the
+    restitched database, inside the results folder, where ORFS's
+    ``load_design`` looks for it) and ``BRANCH_OUT_ODB``. Its output becomes
+    ``3_5_place_dp.odb``, and the flow goes on with ``do-3_place
+    do-3_place.sdc do-cts do-route do-finish``. The buffers change no chain,
+    so the restitch's SCANDEF stays valid.
+
+    Its detailed placement moves no placed cell, but it turns every cell
+    that ORFS's mirroring step flipped back to its row's orientation. That
+    includes dont-touch flops and SRAM boundary registers unless they are
+    fixed (below).
+
+Clock tree and routing
+    These are the flow's own steps. The tree builder cannot move the clock
+    pin of a dont-touch flop (ODB-0370), and hold repair stops on one
+    (RSZ-3009), so the flag must be lifted from the tree onwards, as
+    ``cts_dont_touch.tcl`` does for the tiny block and ``pre_cts.tcl`` for
+    the vector unit. hodden keeps dont-touch flops and SRAM boundary
+    registers in place through its own passes only. The vector unit fixes
+    them as ``FIRM`` at the end of global placement
+    (``protect_cells.tcl`` in ``POST_GLOBAL_PLACE_TCL``), which keeps them
+    in place to the final database.
+
+Shift-hold repair
+    ``hodden repair-hold`` on the routed ``6_final.odb``. It writes
+    ``repaired.odb``, on which sign-off runs.
+
+Replay after a rerun
+    A change list carries a fingerprint of the database it was made on.
+    When a stage is rerun and gives the same database again (a rerun of
+    global placement with the same inputs, or the kept
+    ``3_3_place_gp.start.odb``), ``hodden replay`` applies the stitch's edits
+    without a new search, so the chains come out exactly as before. Replay
+    refuses any other database with ``E_FINGERPRINT``. After a change that
+    moves a touched cell, stitch again.
+
+``flow/orfs_stages.py branch`` runs this sequence for the vector unit: the
+command given as ``--at-gp`` on ``3_3_place_gp.start.odb``, the ``--after-dp``
+command on ``3_5_place_dp.odb``, and the ``--after-stitch`` command after
+that, each with ``BRANCH_IN_ODB``, ``BRANCH_OUT_ODB``, ``BRANCH_RESULTS`` and
+``ORFS_MAKE`` set. ``flow/hodden_branch.sh stitch`` and ``restitch`` are the
+commands that it calls, and ``hodden_branch.sh repair-hold`` runs the hold
+repair on the final database in the same way. ``hodden_branch.sh`` gives the
+passes the asap7 Liberty of all three Vt flavours and every fakeram7 view, so
+it serves any asap7 block built from those.
+
+Inputs
+------
+
+=================================== ===========================================================
+input                               notes
+=================================== ===========================================================
+database (``--db``)                 ``3_3_place_gp.odb`` for ``stitch``, ``3_5_place_dp.odb`` for
+                                    ``restitch``, a routed ``6_final.odb`` for ``repair-hold``,
+                                    any stage for ``check``. The input is never modified in
+                                    place.
+scan specification (``--spec``)     TOML, one per block (below)
+library description (``--library``) ``libraries/asap7.toml`` for every ASAP7 block
+Liberty (``--liberty``)             the fast-corner files of every Vt flavour that the block
+                                    uses, and its SRAM views. The export needs only edges and
+                                    clock arcs, so one corner serves. A path may not hold a
+                                    space.
+test-mode SDC (``--sdc``)           the shift clock on its port and case analysis 1 on test
+                                    mode and scan enable, so that the timer sees every flop's
+                                    shift clock edge through the test clock muxes
+functional SDC (``--func-sdc``)     the block's flow SDC. With it, synchronizer first stages
+                                    are found by the timer in functional mode. Without it,
+                                    every transfer between two branches of one clock is taken
+                                    for a crossing, so always give it.
+=================================== ===========================================================
+
+Scan specification
+~~~~~~~~~~~~~~~~~~
+
+The tiny block's specification (``tests/cases/tiny/scan.toml``), shortened
+and with an exclusion added, shows the format:
+
+.. code-block:: toml
+
+    [design]
+    block = "tiny"                 # the database's block name
+    scan_enable = "scan_en"
+    test_mode = "test_mode"
+    shift_clock = "scan_clk"
+    shift_period_ns = 10.0
+
+    [[partition]]
+    name = "core"
+    default = true                 # every scan cell that no other partition takes
+
+    [[partition.chain]]
+    name = "c0"
+    scan_in = "scan_in[0]"
+    scan_out = "scan_out[0]"
+    maxbits = 30
+
+    [[partition.ordered]]
+    name = "lfsr_low"
+    elements = ['lfsr_q\[0\]$_SDFF_PP1_', 'lfsr_q\[1\]$_SDFF_PP0_']
+
+    [[partition]]
+    name = "slow"
+    instances = ["slow_*", "sync_*"]
+
+    [exclude]
+    instances = ["u_sync.meta*"]   # scan cells left out of every chain
+
+- Instance names are the database's own, escapes included (``lfsr_q\[0\]``
+  above). In a pattern ``*`` matches any run of characters and ``?`` one
+  character, and brackets are literal. The simplest way to get the names is
+  a ``--dry-run`` stitch, whose ``snapshot.json`` lists every scan element.
+- Every scan cell that is not excluded must fall in exactly one partition.
+  A FLOATING flop moves only between the chains of its own partition.
+- MAXBITS counts scan flops. A lockup latch holds no bit.
+- An ORDERED segment is kept whole and in its listed order, and lies in one
+  partition. Its edges are the shift-mode edges, which are swapped behind
+  an inverting test clock mux (an SDFH flop there shifts on the falling edge
+  of the shift clock). List falling-edge elements before rising-edge ones.
+- Each scan port is used once. Spare ports may exist on the block.
+
+Library description
+~~~~~~~~~~~~~~~~~~~
+
+``libraries/asap7.toml`` names, by master pattern, the scan cells with their
+pins and active edge, the two lockup latches (``DLLx1`` transparent low and
+``DHLx1`` transparent high), the clock gates, the buffers and inverters that
+may sit on a scan-in path, and the delay cells that ``repair-hold`` may use
+(``HB1xp67`` to ``HB4xp67``). It names no block. A block that uses a master
+outside these patterns stops with ``E_LIBRARY``, and the pattern is added
+here.
+
+Commands and options
+--------------------
+
+``stitch`` and ``restitch`` take the same options, and ``check`` takes most
+of them:
+
+.. code-block:: sh
+
+    hodden stitch --db 3_3_place_gp.start.odb --spec scan.toml \
+        --library libraries/asap7.toml --liberty LIB ... \
+        --sdc test_mode.sdc --func-sdc constraint.sdc --out hodden_stitch
+    hodden restitch --db 3_5_place_dp.odb --scandef hodden_stitch/scan.def ... --out hodden_restitch
+    hodden check --db 6_final.odb --scandef hodden_restitch/scan.def ... --out hodden_check
+    hodden replay --db 3_3_place_gp.odb --changes hodden_stitch/changes.jsonl --out replayed.odb
+
+==================== ============================ ============================================================
+option               commands                     meaning
+==================== ============================ ============================================================
+``--db``             all                          input database
+``--spec``           all but replay               scan specification
+``--library``        all but replay               library description
+``--liberty``        stitch, restitch, check      Liberty files for the export
+``--sdc``            stitch, restitch, check      test-mode SDC for the export
+``--func-sdc``       stitch, restitch, check      functional SDC, which finds synchronizer first stages
+``--out``            all                          output folder; for ``replay``, the database to write
+``--budget``         stitch, restitch             search time in seconds, 60 unless given
+``--dry-run``        stitch, restitch             write every file but the database
+``--snapshot``       stitch, restitch, check      read this snapshot instead of exporting one
+``--scandef``        restitch, check              SCANDEF of the present stitch; without it, restitch
+                                                  traces the chains in the database
+``--previous``       restitch                     SCANDEF of an earlier netlist (not built, see Limits)
+``--changes``        replay                       change list to apply
+==================== ============================ ============================================================
+
+``repair-hold`` takes its own set:
+
+.. code-block:: sh
+
+    hodden repair-hold --db 6_final.odb --spec scan.toml --library libraries/asap7.toml \
+        --liberty-fast LIB ... --liberty-slow LIB ... --sdc shift_hold.sdc \
+        --rcx-rules $FLOW_HOME/platforms/asap7/rcx_patterns.rules --out hodden_hold
+
+======================================= ======== ===================================================
+option                                  default  meaning
+======================================= ======== ===================================================
+``--liberty-fast``                               Liberty files of the fast corner, where hold is
+                                                 timed
+``--liberty-slow``                               Liberty files of the slow corner, where setup is
+                                                 timed
+``--sdc``                                        the sign-off test-mode SDC with its derates (5% in
+                                                 the test blocks). It is sourced with
+                                                 ``::clock_tree_built`` set, as sign-off does.
+``--rcx-rules``                                  the platform's OpenRCX rules
+``--margin``                            1.0      hold slack (ps) that every scan endpoint must
+                                                 reach, and setup slack that no string may go below
+``--rounds``                            3        repair rounds, 1 to 3
+``--max-cells``                         6        delay cells in one string
+``--derate``                            0.05     derate assumed when a string's delay is estimated
+``--threads``                           3        threads of the routers and of extraction
+``--signoff-fast``, ``--signoff-slow``           sign-off's timing facts (``sta.tsv``) on the same
+                                                 database, compared endpoint by endpoint with the
+                                                 pass's own slack
+======================================= ======== ===================================================
+
+A search that ends inside its budget gives the same order on every run. One
+that runs out of budget stops by the clock, so a slower machine can give
+another order; use ``replay`` to reproduce a stitch exactly.
+
+Outputs
+-------
+
+A pass writes into ``--out`` only once the whole pass has succeeded, so a
+failed pass leaves the folder's earlier files as they were.
+
+======================== ================================ ==================================================
+file                     written by                       contents
+======================== ================================ ==================================================
+``stitched.odb``         stitch, restitch                 the restitched database (not with ``--dry-run``)
+``scan.def``             stitch, restitch                 SCANDEF (DEF 5.8 ``SCANCHAINS``), one chain for
+                                                          each run of one clock and edge, named
+                                                          ``<chain>_<k>``
+``test_mode.sdc``        stitch, restitch                 shift clock at ``shift_period_ns``, a generated
+                                                          clock on each clock gate output, case analysis on
+                                                          test mode and scan enable, scan port delays of a
+                                                          fifth of the shift period
+``changes.jsonl``        stitch, restitch, repair-hold    the change list, with its fingerprint header
+``report.txt``           stitch, restitch, repair-hold    the report, and ``report.json`` the same in JSON
+``snapshot.json``        stitch, restitch, check          what the export read from the database and the
+                                                          timer
+``export.log``           stitch, restitch, check          the export's openroad log
+``replay.log``           stitch, restitch                 the edits' openroad log
+``check.txt``            check (with ``--out``)           one line for each fault, then the count
+``repaired.odb``         repair-hold                      the repaired and routed database
+``endpoints.tsv``        repair-hold                      hold and setup slack (ps) of every scan endpoint
+                                                          in each round
+``changes_N.jsonl``      repair-hold                      the change list of round N, against the database
+                                                          before it
+``timing_N_*.tsv``       repair-hold                      the timer's facts of round N at each corner
+``round_N.drc.rpt``      repair-hold                      the detailed router's violations after round N
+======================== ================================ ==================================================
+
+The SCANDEF is meant for a later reorder. Because each of its chains holds
+one clock and edge, a DEF-legal reorder can never join two clocks without a
+latch or put a rising-edge flop before a falling-edge one, and its MAXBITS
+add up to each tester chain's MAXBITS. The written ``test_mode.sdc`` is a
+minimal shift-mode constraint set for the stitched block. It has no derates
+or tester budgets, so sign-off keeps its own test-mode SDC.
+
+Report
+------
+
+``report.txt`` gives, for each partition, its bits against its MAXBITS and
+the water level, its domains (clock source point and edge), and a table of
+chains with bits, MAXBITS, target, parity and latches. The runs follow with
+their SCANDEF PARTITION names. Below them are the lockup latches, the
+elements left out of scan, the search's time and last gain, and notes. Every
+chain or element that the pass left alone has its reason:
+
+=============================== ==============================================================
+report line                     meaning and action
+=============================== ==============================================================
+target over the water level     the ORDERED segments packed into the chain hold more bits
+                                than the level. This is expected, and the segment can be
+                                split if the balance matters.
+target under the water level    other chains of the partition were raised by their segments
+chain left alone, no element    the partition has fewer bits than chains. Remove the chain or
+                                move flops into the partition.
+chain left alone, unchanged     a restitch found its connections already as planned
+left out of scan, excluded      the ``[exclude]`` pattern that took it
+left out of scan, clock path    the flop's output reaches a clock pin (a divider, a clock
+                                select). Shifting it would change its own clock.
+note, segment at fixed START    a later SCANDEF reorder could split that segment (also for a
+                                fixed STOP). Check the reordered chains with ``hodden check``.
+note, first stage, no partner   a later reorder could end a run on that synchronizer first
+                                stage
+note, latch removed             a restitch found no hop that needs the latch any more
+=============================== ==============================================================
+
+The parity of a chain is the number of inversions from scan-in to scan-out,
+modulo two, and the tester pattern must follow it. The tool never adds or
+drops an inverter, so parity changes only when the chain's elements change.
+
+The repair-hold report gives the cells added and, for each round, the worst
+scan hold slack, the counts under the margin and under zero, the worst setup
+slack, the misses that the pass created and the detailed router's violation
+count. It lists every scan endpoint under the margin in the first round,
+with its slack before and after and the string of delay cells added. The
+change list, replayed on the input database, gives the repaired netlist and
+the delay cells' places but not the routing. An endpoint still under the
+margin at the end has a reason:
+
+============ ====================================================== ===============================================
+reason       meaning                                                action
+============ ====================================================== ===============================================
+``not_scan`` the hold check is not on a scan endpoint               a functional miss in shift mode, for the flow's
+                                                                    own repair
+``setup``    every string long enough for hold would break setup    look at the hop's clock skew. A better order or
+             at the slow corner                                     placement is needed, not more delay.
+``length``   the deficit needs more cells than ``--max-cells``      raise ``--max-cells``, or look at the skew
+``rounds``   still under the margin after the last round            rerun on ``repaired.odb``
+============ ====================================================== ===============================================
+
+Exit status and errors
+----------------------
+
+====== ==============================================================================
+status meaning
+====== ==============================================================================
+0      success
+1      ``check`` found a fault; ``repair-hold`` left endpoints under the margin (its
+       database and report are still written); ``stitch`` or ``restitch`` failed its
+       own check of the plan and wrote nothing
+2      bad or unsupported input, or a failed openroad step. Nothing is written.
+3      internal error. Keep the inputs and the traceback for the tool's maintainers.
+====== ==============================================================================
+
+Every error stops the pass before its first edit and prints its code and a
+message that names the object at fault.
+
+========================== ===================================================== ==================================================
+code                       cause                                                 what to do
+========================== ===================================================== ==================================================
+``E_INPUT``                a missing input file, or an output that would         fix the path, or choose another ``--out``
+                           overwrite the input database
+``E_SPEC``                 the specification is malformed or names a missing     compare the names with ``snapshot.json`` of a
+                           block, port or instance                               ``--dry-run``
+``E_PARTITION``            a scan cell is in no partition or in two              add a pattern or a default partition, or
+                                                                                 exclude the cell
+``E_LIBRARY``              the library description is malformed, or a scan cell  add the master's pattern to the library
+                           or delay cell is not described                        description
+``E_CAPACITY``             a partition's bits exceed its MAXBITS, or an ORDERED  raise MAXBITS, add a chain or split the segment;
+                           segment fits no chain                                 the message gives the shortfall
+``E_CAPACITY_UNDECIDED``   the exact pack of ORDERED segments did not finish     leave more spare bits or use fewer, smaller
+                           in its time limit                                     segments
+``E_ORDERED_EDGE``         an ORDERED segment holds a rising-to-falling hop      reorder the segment by its shift-mode edges
+``E_SYNC_LAST``            no split of a domain keeps every synchronizer first   give the domain more ordinary flops, move the
+                           stage off a chain's end and off a latch               first stages to another partition, or exclude
+                                                                                 them
+``E_UNSUPPORTED``          an input that the tool does not handle: an element    the message names the element; change the netlist
+                           with no shift clock or with both edges, SI driven by  or exclude it
+                           logic, a name that DEF or SDC cannot hold,
+                           ``--previous``
+``E_SNAPSHOT``             a snapshot of another format                          export again (drop ``--snapshot``)
+``E_SCANDEF``              a SCANDEF that does not parse                         pass the ``scan.def`` that hodden wrote
+``E_FINGERPRINT``          replay on a database other than the one the list was  stitch again on this database
+                           made on; the message names the first difference
+``E_REPLAY``               an edit that does not apply                           report it with the change list and the database
+``E_TOOL``                 an openroad step failed; the message ends with the    read the log lines in the message, since the log
+                           last lines of its log                                 file that it names is removed with the failed
+                                                                                 pass's scratch folder. A step's time limit is
+                                                                                 ``HODDEN_OPENROAD_TIMEOUT`` (s, 1800 by default).
+``E_UNROUTED``             repair-hold: a net has no detailed routing            run it on the routed, final database
+``E_PARASITICS``           repair-hold: extraction left a net without            check ``--rcx-rules`` and the routing
+                           parasitics, or the rules cannot be read
+``E_SDC``                  repair-hold: the SDC fails, or has no clock on the    give the test-mode SDC, not the functional one
+                           shift clock port
+``E_PLACEMENT``            repair-hold: ``check_placement`` fails after the      report it with the input database
+                           edits
+========================== ===================================================== ==================================================
+
+What the tool leaves alone
+--------------------------
+
+- Dont-touch flops and SRAM boundary registers (a flop with an SRAM pin on
+  its D or output net, through up to four buffers or inverters) keep their
+  place and master. They are locked before every legalization, and no cell
+  goes on their functional fanout. Their SI pin is still connected: the Tcl
+  layer lifts the flag for that edit alone and sets it again in the same
+  step. A hold delay cell may go in front of the next element's SI pin.
+- A synchronizer first stage (a flop whose D comes from another clock, or
+  from an input that the functional SDC leaves asynchronous) is never the
+  last element of a chain and never launches into a lockup latch, so the
+  crossing check at sign-off still sees it feed only its second stage.
+  Generated clocks count as their master's, so a transfer into a divided
+  clock, as in the tiny block, is no crossing.
+- A flop whose output reaches a clock pin is left out of every chain, and
+  the report says so. An ORDERED segment that names one is ``E_SPEC``.
+- Buffers and inverters on a flop's own scan-in path stay, and so does
+  every tap, so every element keeps its polarity.
+- No functional path gains a cell. A tap's net gains the next scan-in pin
+  and its wire. ``repair-hold`` puts its delay cells in front of that
+  scan-in pin, so the tap's net then carries one delay cell input in its
+  place.
+- Clock gates named in the library description do not split a clock, so
+  flops of one clock behind different gates share chains without a latch.
+
+Limits
+------
+
+- ``restitch --previous`` (reuse of an earlier order after a netlist drop)
+  is not built and stops with ``E_UNSUPPORTED``. After a drop, stitch again.
+- ``hodden check`` checks a SCANDEF against a fresh export and the rules. It
+  does not trace the chains through the netlist, which is the independent
+  chain checker's job (``tools/chaincheck``).
+- ``E_SYNC_LAST`` can be raised where another split of the domain between
+  chains would have avoided it, most often when each chain's share of the
+  domain is a single flop.
+- The ordering stops at a local optimum and does not restart. On six-flop
+  cases it came out 5 to 15% above the best order.
+- A new lockup latch is placed 1.5 um beside its launching flop. The hop from
+  the latch to the next run can be long, and the flow's repair may then
+  buffer it.
+- A latch that a restitch keeps stays on the clock net that it had, even
+  where its launching flop has changed.
+- An inverter on a hop that is not on an element's own scan-in path flips
+  the chain's real parity, which the report cannot see.
+- Replay refuses a restitch's list, with ``E_FINGERPRINT``, where the flow
+  has put a buffer in front of an existing latch's data pin.
+- An element whose shift edge the timer does not resolve (clocked by neither
+  the shift clock nor a gate's clock, or by both edges) stops the pass with
+  ``E_UNSUPPORTED``.
+- The scan outputs of chains that end on a register clocked on the falling
+  edge of the shift clock can miss output hold at the fast corner. Hold
+  repair pads them.
+
+Worked example: the tiny block
+------------------------------
+
+The tiny block (``tests/cases/tiny``) has two clocks behind gate-built test
+clock muxes, a clock gate, one SRAM with falling-edge capture registers, a
+dont-touch flop and an inverter ahead of one SI pin, in four chains of two
+partitions. The steps below run from the repository's top folder.
+
+.. code-block:: sh
+
+    make -C tests/cases/tiny place
+    tiny=$PWD/tests/cases/tiny
+    work=$PWD/build/tiny
+    results=$work/results/asap7/tiny/base
+    lib=$FLOW_HOME/platforms/asap7/lib/NLDM
+    fast="$lib/asap7sc7p5t_AO_RVT_FF_nldm_211120.lib.gz $lib/asap7sc7p5t_INVBUF_RVT_FF_nldm_220122.lib.gz
+      $lib/asap7sc7p5t_OA_RVT_FF_nldm_211120.lib.gz $lib/asap7sc7p5t_SIMPLE_RVT_FF_nldm_211120.lib.gz
+      $lib/asap7sc7p5t_SEQ_RVT_FF_nldm_220123.lib $lib/fakeram7_64x21.lib"
+    common="--spec $tiny/scan.toml --library libraries/asap7.toml --liberty $fast
+      --sdc $tiny/test_mode.sdc --func-sdc $tiny/constraint.sdc"
+
+    # STITCH
+    cp $results/3_3_place_gp.odb $results/3_3_place_gp.start.odb
+    hodden stitch --db $results/3_3_place_gp.start.odb $common --out $work/hodden_stitch
+    cp $work/hodden_stitch/stitched.odb $results/3_3_place_gp.odb
+    make -C tests/cases/tiny place-from-gp
+
+    # RESTITCH AND SCAN PORTS
+    hodden restitch --db $results/3_5_place_dp.odb --scandef $work/hodden_stitch/scan.def $common \
+        --out $work/hodden_restitch
+    cp $work/hodden_restitch/stitched.odb $results/3_5_place_dp.restitched.odb
+    ORFS_MAKE="make -C $FLOW_HOME DESIGN_CONFIG=$tiny/config.mk WORK_HOME=$work" \
+      BRANCH_IN_ODB=$results/3_5_place_dp.restitched.odb BRANCH_OUT_ODB=$results/3_place.odb \
+      flow/scan_ports.sh 'scan_in\[*\]' 'scan_out\[*\]' BUFx2_ASAP7_75t_R TIELOx1_ASAP7_75t_R
+    hodden check --db $results/3_place.odb --scandef $work/hodden_restitch/scan.def $common
+
+    # TREE, ROUTING AND HOLD REPAIR
+    make -C tests/cases/tiny route-from-place
+    hodden check --db $results/6_final.odb --scandef $work/hodden_restitch/scan.def $common
+    slow=${fast//_FF_/_SS_}
+    hodden repair-hold --db $results/6_final.odb --spec $tiny/scan.toml --library libraries/asap7.toml \
+        --liberty-fast $fast --liberty-slow $slow --sdc $tiny/shift_hold.sdc \
+        --rcx-rules $FLOW_HOME/platforms/asap7/rcx_patterns.rules --out $work/hodden_hold
+
+    # REPLAY AFTER A RERUN OF GLOBAL PLACEMENT
+    rm $results/3_3_place_gp.odb
+    make -C tests/cases/tiny place
+    hodden replay --db $results/3_3_place_gp.odb --changes $work/hodden_stitch/changes.jsonl \
+        --out $work/replayed.odb
+    cp $work/replayed.odb $results/3_3_place_gp.odb
+
+The tiny block's ``place-from-gp`` target runs ``do-3_4_place_resized
+do-3_5_place_dp do-3_place do-3_place.sdc`` in one go, so the restitch reads
+``3_5_place_dp.odb`` and the port step writes ``3_place.odb`` directly. Its
+``route-from-place`` target runs ``do-cts do-route do-finish``.
+
+The stitch leaves the divider flop ``div_q`` out of scan, because its
+output clocks partition ``slow``, and reports 63 bits in four chains and no
+lockup latch, since neither partition holds two clocks. Partition ``core``
+holds 49 bits, so ``c1`` is full at its MAXBITS of 24 and ``c0`` takes 25 of
+its 30. ``c0`` starts with the eight falling-edge SRAM capture registers
+(``ram_q``), which form a SCANDEF run of their own. Partition ``slow`` holds
+14 bits in ``c2`` and ``c3``. Each scan flop inverts from SI to QN, so a
+chain's parity is its bit count modulo two, except in ``c2``, where the
+inverter ahead of ``slow_q\[2\]`` makes it even. The restitch leaves ``c2``
+and ``c3`` as they are, and both checks report 6 SCANDEF chains and no
+fault. The rerun of global placement gives the same database byte for byte,
+so the replay applies every edit and gives exactly the stitched database.
+
+Without the hold repair, which was not part of that run, the steps took
+about two and a half minutes on three cores: placement 27 s, each hodden
+pass about 2 s, the steps to detailed placement 5 s, and the tree, routing
+and final stage 89 s.

@@ -1,0 +1,172 @@
+package require json
+
+proc refuse {code message} {
+  error "$code: $message"
+}
+
+foreach name {HODDEN_DB HODDEN_RCX_RULES HODDEN_SPEF HODDEN_ROUTE_ITERATIONS} {
+  if {![info exists ::env($name)] || $::env($name) eq ""} {
+    refuse E_INPUT "$name is not set"
+  }
+}
+set changes [expr {[info exists ::env(HODDEN_CHANGES)] ? $::env(HODDEN_CHANGES) : ""}]
+if {$changes ne "" && (![info exists ::env(HODDEN_OUT_DB)] || $::env(HODDEN_OUT_DB) eq "")} {
+  refuse E_INPUT "HODDEN_OUT_DB is not set"
+}
+set cell_prefix [expr {[info exists ::env(HODDEN_CELL_PREFIX)] ? $::env(HODDEN_CELL_PREFIX) : "hodden_hold_"}]
+if {[info exists ::env(HODDEN_THREADS)] && $::env(HODDEN_THREADS) ne ""} {
+  set_thread_count $::env(HODDEN_THREADS)
+}
+
+read_db $::env(HODDEN_DB)
+set block [ord::get_db_block]
+
+# PLATFORM SCRIPTS
+# The RC script takes its units from Liberty, so one file is read first.
+# ORFS platform scripts read their routing layers from the environment, so
+# the layers stored in the database stand in where the flow's are not set.
+if {[info exists ::env(HODDEN_PLATFORM_TCL)] && $::env(HODDEN_PLATFORM_TCL) ne ""} {
+  suppress_message STA 1212
+  read_liberty [lindex $::env(HODDEN_LIBERTY) 0]
+  set tech [ord::get_db_tech]
+  set layers [dict create MIN_ROUTING_LAYER [$block getMinRoutingLayer] MAX_ROUTING_LAYER [$block getMaxRoutingLayer] \
+    MIN_CLK_ROUTING_LAYER [$block getMinLayerForClock]]
+  dict for {name level} $layers {
+    if {![info exists ::env($name)] && $level > 0} {
+      set ::env($name) [[$tech findRoutingLayer $level] getName]
+    }
+  }
+  foreach script $::env(HODDEN_PLATFORM_TCL) {
+    if {[catch {uplevel #0 [list source $script]} message]} {
+      refuse E_INPUT "platform script $script failed: $message"
+    }
+  }
+}
+
+# ROUTING
+# Every signal net with a driver and a load must carry detailed routing,
+# or extraction would time it as an ideal wire.
+proc unrouted_nets {block} {
+  set found {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
+      continue
+    }
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+      continue
+    }
+    if {[$net getWire] eq "NULL"} {
+      lappend found [$net getName]
+    }
+  }
+  return $found
+}
+set unrouted [unrouted_nets $block]
+if {[llength $unrouted]} {
+  refuse E_UNROUTED "[llength $unrouted] nets of $::env(HODDEN_DB) have no detailed routing (first [lindex $unrouted 0])"
+}
+
+# EDITS AND ECO ROUTE
+# The edits are replayed between the incremental global routing calls, so
+# that the global router reroutes only the nets that they change. Those
+# nets then lose their detailed wires, and the detailed router, which keeps
+# routed nets in its first iterations, routes them again. Its later
+# iterations only revisit violations that were there before, such as shorts
+# at macro pins, so their number is capped.
+if {$changes ne ""} {
+  set eco_start [clock milliseconds]
+  global_route -start_incremental
+  set ::hodden_replay_in_place 1
+  set ::env(HODDEN_CHANGES) $changes
+  uplevel #0 [list source [file join [file dirname [info script]] replay.tcl]]
+
+  if {[catch {check_placement -verbose} message]} {
+    refuse E_PLACEMENT "check_placement failed after the edits: $message"
+  }
+  global_route -end_incremental
+
+  set touched [dict create]
+  set channel [open $changes r]
+  while {[gets $channel text] >= 0} {
+    if {[string trim $text] eq ""} {
+      continue
+    }
+    set line [json::json2dict $text]
+    if {![dict exists $line op] || [dict get $line op] ne "connect"} {
+      continue
+    }
+    foreach key {pin driver} {
+      set pin [dict get $line $key]
+      if {[dict exists $pin port]} {
+        set term [$block findBTerm [dict get $pin port]]
+      } else {
+        set term [[$block findInst [dict get $pin instance]] findITerm [dict get $pin pin]]
+      }
+      if {[$term getNet] ne "NULL"} {
+        dict set touched [[$term getNet] getName] [$term getNet]
+      }
+    }
+  }
+  close $channel
+  set shapes [dict create]
+  foreach net [$block getNets] {
+    if {[$net getWire] ne "NULL" && ![dict exists $touched [$net getName]]} {
+      dict set shapes [$net getName] [[$net getWire] count]
+    }
+  }
+  dict for {name net} $touched {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "hodden repair-hold: [dict size $touched] nets to route again"
+  set drc_report [file rootname $::env(HODDEN_OUT_DB)].drc.rpt
+  detailed_route -verbose 1 -output_drc $drc_report -droute_end_iter $::env(HODDEN_ROUTE_ITERATIONS)
+  # A fresh detailed-routing session finds violations of its own on nets
+  # that the flow routed (on clock nets with a non-default rule above all),
+  # so the violations are split by whether they touch an edited net or cell.
+  set violations 0
+  set own 0
+  if {[file exists $drc_report]} {
+    set channel [open $drc_report r]
+    set text [read $channel]
+    close $channel
+    foreach entry [regexp -all -inline -line {^\s*srcs:.*$} $text] {
+      incr violations
+      foreach source [lrange [split [string trim $entry]] 1 end] {
+        set name [string range $source [expr {[string first : $source] + 1}] end]
+        if {[dict exists $touched $name] || [string match $cell_prefix* $name]} {
+          incr own
+          break
+        }
+      }
+    }
+  }
+  set rerouted {}
+  dict for {name count} $shapes {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net getWire] eq "NULL" || [[$net getWire] count] != $count} {
+      lappend rerouted $name
+    }
+  }
+  puts "hodden repair-hold: $violations routing violations after the ECO route, $own on edited nets or cells"
+  puts "hodden repair-hold: [llength $rerouted] other nets rerouted[expr {[llength $rerouted] ? " (first [lindex $rerouted 0])" : ""}]"
+  set unrouted [unrouted_nets $block]
+  if {[llength $unrouted]} {
+    refuse E_TOOL "detailed routing left [llength $unrouted] nets unrouted (first [lindex $unrouted 0])"
+  }
+  puts "hodden repair-hold: routing [expr {[clock milliseconds] - $eco_start}] ms"
+  write_db $::env(HODDEN_OUT_DB).tmp
+  file rename -force $::env(HODDEN_OUT_DB).tmp $::env(HODDEN_OUT_DB)
+  puts "hodden repair-hold: wrote $::env(HODDEN_OUT_DB)"
+}
+
+# EXTRACTION
+# One rule set serves both corners, as in sign-off.
+define_process_corner -ext_model_index 0 X
+if {[catch {extract_parasitics -ext_model_file $::env(HODDEN_RCX_RULES)} message]} {
+  refuse E_PARASITICS "extraction with $::env(HODDEN_RCX_RULES) failed: $message"
+}
+write_spef $::env(HODDEN_SPEF).tmp
+file rename -force $::env(HODDEN_SPEF).tmp $::env(HODDEN_SPEF)
+puts "hodden repair-hold: wrote $::env(HODDEN_SPEF)"

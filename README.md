@@ -12,17 +12,23 @@ The specification is `doc/tool_spec.rst`, the module interfaces are in
 
 ## Use
 
+The block owner's guide, `doc/user_guide.rst`, says where each pass goes in an
+ORFS flow and gives the inputs, outputs, report and error codes.
+
 ```sh
 pip install -e .
 hodden stitch --db 3_3_place_gp.odb --spec scan.toml --library libraries/asap7.toml \
     --liberty LIB... --sdc test_mode.sdc --out stitch/
 hodden restitch --db 3_5_place_dp.odb --scandef stitch/scan.def ... --out restitch/
 hodden check --db final.odb --spec scan.toml --scandef restitch/scan.def ...
+hodden repair-hold --db 5_route.odb --spec scan.toml --library libraries/asap7.toml \
+    --liberty-fast LIB... --liberty-slow LIB... --sdc test_mode.sdc --rcx-rules RULES --out repair/
 hodden replay --db IN.odb --changes stitch/changes.jsonl --out OUT.odb
 ```
 
-Exit status is 0 on success, 1 when `check` finds a fault, 2 for bad input
-(nothing is written) and 3 for an internal error.
+Exit status is 0 on success, 1 when `check` finds a fault or `repair-hold`
+leaves endpoints under its margin, 2 for bad input (nothing is written) and 3
+for an internal error.
 
 ## Tests
 
@@ -97,14 +103,13 @@ not yet judged; the rest are weaknesses found by tests, probes or reading.
 
 Parts not built yet and bars not judged:
 
-- *open* Shift-mode hold repair (`hodden repair-hold`) is not built, so the
-  zero shift-hold bar is not met on any branch (design review 8 and 13). Its
-  specification, code and tests are in progress on the branch
-  `repair-hold`, with the block owner's guide. There the pass runs end to
-  end on the tiny block and removed the three scan-output misses of the
-  1750 ps tool branch's final database with 5 delay cells, but its
-  detailed-route step works on the whole die (49 minutes, about 20 GB), and
-  it has not yet been through CI or a full-size branch.
+- *open* Shift-mode hold repair (`hodden repair-hold`) is built and runs in
+  the tool and stock specification branches after routing, but no
+  full-size branch has been judged with it yet, so the zero shift-hold bar
+  stays open (design review 8 and 13). Before it entered the flow it removed
+  the three scan-output misses of the 1750 ps tool branch's final database
+  with 5 delay cells; its detailed-route step works on the whole die (49
+  minutes, about 20 GB, at 3 threads).
 - *open* Reuse of a previous order after a netlist drop (`restitch
   --previous`) is not built and stops with `E_UNSUPPORTED` (design review 4).
 - *open* The load-store unit is not written.
@@ -117,7 +122,7 @@ Parts not built yet and bars not judged:
   Since the scan inputs have buffers, register hold from a scan input to its
   first SI pin also misses by 2 to 9 ps in every branch, which the flow's
   hold repair does not see, because the functional SDC times the scan ports
-  on `clk`. Hold repair (above) would fix both; it is not built.
+  on `clk`. Hold repair (above) is meant to fix both.
 
 Tool:
 
