@@ -44,7 +44,8 @@ after the ORFS step                  pass                     reads             
 ``do-3_3_place_gp``                  ``hodden stitch``        ``3_3_place_gp.odb``    ``3_3_place_gp.odb``
 ``do-3_5_place_dp``                  ``hodden restitch``      ``3_5_place_dp.odb``    input of the port step
 restitch                             ``flow/scan_ports.sh``   the restitched database ``3_5_place_dp.odb``
-``do-finish`` (``6_final.odb``)      ``hodden repair-hold``   ``6_final.odb``         ``repaired.odb``
+``do-5_route`` (``5_route.odb``)     ``hodden repair-hold``   ``5_route.odb``         ``5_route.odb``, then
+                                                                                      ``do-finish``
 any                                  ``hodden check``         any stage               (report only)
 a rerun of a stage                   ``hodden replay``        the rerun's database    the stitched database
 ==================================== ======================== ======================= ==========================
@@ -106,8 +107,10 @@ Clock tree and routing
     in place to the final database.
 
 Shift-hold repair
-    ``hodden repair-hold`` on the routed ``6_final.odb``. It writes
-    ``repaired.odb``, on which sign-off runs.
+    ``hodden repair-hold`` on the routed and filled database
+    (``5_route.odb``), before the final stage. It writes ``repaired.odb``,
+    from which the final stage writes ``6_final.odb``, on which sign-off
+    runs. It also takes a routed ``6_final.odb``, as on the tiny block.
 
 Replay after a rerun
     A change list carries a fingerprint of the database it was made on.
@@ -122,11 +125,13 @@ Replay after a rerun
 command given as ``--at-gp`` on ``3_3_place_gp.start.odb``, the ``--after-dp``
 command on ``3_5_place_dp.odb``, and the ``--after-stitch`` command after
 that, each with ``BRANCH_IN_ODB``, ``BRANCH_OUT_ODB``, ``BRANCH_RESULTS`` and
-``ORFS_MAKE`` set. ``flow/hodden_branch.sh stitch`` and ``restitch`` are the
-commands that it calls, and ``hodden_branch.sh repair-hold`` runs the hold
-repair on the final database in the same way. ``hodden_branch.sh`` gives the
-passes the asap7 Liberty of all three Vt flavours and every fakeram7 view, so
-it serves any asap7 block built from those.
+``ORFS_MAKE`` set, and the ``--after-route`` command in a repair stage
+between detailed routing and the final stage, on ``5_route.unrepaired.odb``,
+writing ``5_route.odb``. ``flow/hodden_branch.sh stitch`` and ``restitch``
+are the commands that it calls, and ``flow/repair_hold_branch.sh`` is the
+after-route command. Both give the passes the asap7 Liberty of all three Vt
+flavours and every fakeram7 view, so they serve any asap7 block built from
+those.
 
 Inputs
 ------
@@ -135,7 +140,7 @@ Inputs
 input                               notes
 =================================== ===========================================================
 database (``--db``)                 ``3_3_place_gp.odb`` for ``stitch``, ``3_5_place_dp.odb`` for
-                                    ``restitch``, a routed ``6_final.odb`` for ``repair-hold``,
+                                    ``restitch``, a routed database for ``repair-hold``,
                                     any stage for ``check``. The input is never modified in
                                     place.
 scan specification (``--spec``)     TOML, one per block (below)

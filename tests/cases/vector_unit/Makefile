@@ -232,7 +232,7 @@ define stockspec_branch
 	    $(FLOW_DIR)/test_mode.sdc $(FLOW_DIR)/vector_unit.sdc $(4)" \
 	  $(if $(5),$(REPAIR_INPUTS) --stage-input repair=$(1)/results/asap7/vector_unit/stockspec/stockspec.toml \
 	    --after-route "$(REPAIR_HOLD) $(1)/results/asap7/vector_unit/stockspec/stockspec.toml \
-	    $(FLOW_DIR)/test_mode.sdc $(FLOW_DIR)/vector_unit.sdc")
+	    $(FLOW_DIR)/test_mode.sdc")
 endef
 
 .PHONY: stockspec stockspec-reduced
@@ -257,18 +257,18 @@ TOOL_ARGS   = $(CASE_DIR)/scan_full.toml $(FLOW_DIR)/test_mode.sdc $(FLOW_DIR)/v
 .PHONY: tool full
 
 # REPAIR_INPUTS, the files that the shift-hold repair stage depends on
-REPAIR_FILES  = $(HODDEN_CODE) $(REPO_DIR)/libraries/asap7.toml $(REPO_DIR)/flow/hodden_branch.sh \
+REPAIR_FILES  = $(HODDEN_CODE) $(REPO_DIR)/libraries/asap7.toml $(REPO_DIR)/flow/repair_hold_branch.sh \
                 $(FLOW_DIR)/test_mode.sdc
 REPAIR_INPUTS = $(foreach file,$(REPAIR_FILES),--stage-input repair=$(file))
 # The ECO route and extraction take the threads of detailed routing.
-REPAIR_HOLD   = HODDEN_THREADS=$(DRT_CORES) $(REPO_DIR)/flow/hodden_branch.sh repair-hold
+REPAIR_HOLD   = HODDEN_THREADS=$(DRT_CORES) $(REPO_DIR)/flow/repair_hold_branch.sh
 
 tool:
 	$(STAGES) branch $(FULL) --name tool $(TOOL_INPUTS) $(REPAIR_INPUTS) \
 	  --stage-input repair=$(CASE_DIR)/scan_full.toml \
 	  --at-gp "$(REPO_DIR)/flow/hodden_branch.sh stitch $(TOOL_ARGS)" \
 	  --after-dp "$(REPO_DIR)/flow/hodden_branch.sh restitch $(TOOL_ARGS)" \
-	  --after-route "$(REPAIR_HOLD) $(TOOL_ARGS)"
+	  --after-route "$(REPAIR_HOLD) $(CASE_DIR)/scan_full.toml $(FLOW_DIR)/test_mode.sdc"
 
 # EVERY FULL-SIZE RESULT
 # The third branch needs the stock branch's stitch, so that comes first, and
