@@ -73,7 +73,7 @@ or run that covers it. Rows 16 to 19 come from a second reading of the plan.
      - high
      - Fillers are removed in a window, the new cells legalized, the window
        refilled and ``check_placement`` run.
-     - not built yet (hold repair); the filler window alone in ``tests/tcl/test_replay.py::test_hold_cell_in_filled_window``
+     - ``hodden repair-hold`` on the routed tiny block: ``tests/integration/test_repair_hold_tiny.py`` (``test_placement_is_legal``, ``test_existing_cells_keep_place_master_status_and_dont_touch``); window merging in ``tests/dev/test_repair_hold.py::test_windows_merge``; the filler window alone in ``tests/tcl/test_replay.py::test_hold_cell_in_filled_window``
    * - 9
      - A change list replayed on a rerun database lands on other nets with no
        error.
@@ -107,7 +107,7 @@ or run that covers it. Rows 16 to 19 come from a second reading of the plan.
      - high
      - No cell on its functional fanout. A delay cell beside the next SI pin is
        allowed.
-     - not built yet (hold repair)
+     - ``tests/integration/test_repair_hold_tiny.py`` (``test_guarded_and_sram_hops_are_under_the_margin_before_the_pass``, ``test_functional_loads_are_untouched``, ``test_dont_touch_is_lifted_around_its_edits_and_restored``)
    * - 14
      - Each clock gate output became its own source point, and OpenSTA passes
        no edge through a gate held enabled.
