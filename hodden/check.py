@@ -342,7 +342,7 @@ def check_scandef_runs(runs: list[dict], snapshot: Snapshot, spec: ScanSpec, lib
     latch_pins = {(cell.data, cell.output) for cell in library.lockups.values()}
     data_pins = {cell.data for cell in library.lockups.values()}
     output_pins = {cell.output for cell in library.lockups.values()}
-    taps, entries = pin_owners(snapshot)
+    taps, entries = pin_owners(snapshot, library)
     listed_anywhere = listed_names(runs)
 
     # TESTER CHAINS
@@ -363,7 +363,7 @@ def check_scandef_runs(runs: list[dict], snapshot: Snapshot, spec: ScanSpec, lib
         partition = partition_of_chain[base]
         chain_runs = [run for _, run in numbered]
         crossing = [label_segment(run.get("partition"), partition, segment_names[partition]) for run in chain_runs]
-        counted = counted_ends(chain_runs, crossing, snapshot, listed_anywhere)
+        counted = counted_ends(chain_runs, crossing, snapshot, listed_anywhere, library)
         for run, segment, (start, stop) in zip(chain_runs, crossing, counted):
             fact = _run_facts(run, segment, start, stop, elements, path_cells, latch_pins, taps, entries, faults)
             fact["chain"] = base

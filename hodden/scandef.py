@@ -542,10 +542,20 @@ def listed_names(runs: list[dict]) -> set[str]:
     return names
 
 
-def pin_owners(snapshot) -> tuple[dict, dict]:
-    """Element of each (instance, pin) tap, and of each entry."""
+def pin_owners(snapshot, library=None) -> tuple[dict, dict]:
+    """Element of each (instance, pin) tap, and of each entry.
+
+    A buffer that the flow puts in front of a scan input after the stitch moves the element's
+    entry onto the buffer, while the SCANDEF still stops at the flop's own scan input, so with
+    a library that pin names the element too.
+    """
     taps = {(element.tap.instance, element.tap.pin): name for name, element in snapshot.elements.items()}
     entries = {(element.entry.instance, element.entry.pin): name for name, element in snapshot.elements.items()}
+    if library is not None:
+        for name, element in snapshot.elements.items():
+            cell = library.find_scan_cell(element.master)
+            if cell is not None:
+                entries.setdefault((element.instance, cell.scan_in), name)
     return taps, entries
 
 
@@ -556,7 +566,7 @@ def named_ends(run: dict, taps: dict, entries: dict) -> tuple[str | None, str | 
     return taps.get((start_instance, start_pin)), entries.get((stop_instance, stop_pin))
 
 
-def counted_ends(chain_runs: list[dict], segments: list, snapshot, listed: set[str]) -> list[tuple]:
+def counted_ends(chain_runs: list[dict], segments: list, snapshot, listed: set[str], library=None) -> list[tuple]:
     """The elements at START and STOP that count in each run of one tester chain, in run order.
 
     A segment run counts only its ORDERED section. Another run counts the element at its START
@@ -564,7 +574,7 @@ def counted_ends(chain_runs: list[dict], segments: list, snapshot, listed: set[s
     next counts once: in the one that is not a segment run, or, between two domain runs, in the
     one whose PARTITION carries the element's own edge.
     """
-    taps, entries = pin_owners(snapshot)
+    taps, entries = pin_owners(snapshot, library)
     named = [named_ends(run, taps, entries) for run in chain_runs]
 
     def edge_of(index):

@@ -848,7 +848,7 @@ def _scandef_order(scandef, snapshot: Snapshot, spec: ScanSpec, segment_of, segm
         crossing = [label_segment(run.get("partition"), partition.name, {s.name for s in partition.ordered})
                     for run in chain_runs]
         names = []
-        for run, (start, stop) in zip(chain_runs, counted_ends(chain_runs, crossing, snapshot, listed)):
+        for run, (start, stop) in zip(chain_runs, counted_ends(chain_runs, crossing, snapshot, listed, library)):
             bits = run.get("bits", {})
             floating = _entries(run.get("floating", []), bits, snapshot, path_cells, run["name"])
             sections = [_entries(section, bits, snapshot, path_cells, run["name"], latches, latch_pins)

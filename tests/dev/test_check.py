@@ -304,3 +304,30 @@ def test_scandef_fault_is_found(mutation, words):
     faults = check_scandef_runs(read, SNAPSHOT, SPEC, LIBRARY)
     assert any(words in fault for fault in faults), faults
 
+
+
+# A BUFFER IN FRONT OF A FIXED STOP
+# The flow's repair can put a buffer in front of a scan input after the
+# restitch. The export then enters the element at the buffer, while the
+# SCANDEF still stops at the flop's SI.
+
+def buffered_stop_case():
+    scandef = runs()
+    stop = first_with(scandef, lambda run: "instance" in run["stop"])["stop"]["instance"]
+    snapshot = copy.deepcopy(SNAPSHOT)
+    element = snapshot.elements[stop]
+    element.entry = PinRef("rebuffer_stop", "A")
+    element.path_cells = ["rebuffer_stop"]
+    return scandef, snapshot, stop
+
+
+def test_buffer_in_front_of_a_fixed_stop_is_no_fault():
+    scandef, snapshot, _ = buffered_stop_case()
+    assert check_scandef_runs(scandef, snapshot, SPEC, LIBRARY) == []
+
+
+def test_stop_at_another_pin_of_a_buffered_element_is_a_fault():
+    scandef, snapshot, stop = buffered_stop_case()
+    run = first_with(scandef, lambda run: run["stop"].get("instance") == stop)
+    run["stop"] = {"instance": stop, "pin": "D"}
+    assert check_scandef_runs(scandef, snapshot, SPEC, LIBRARY) != []
