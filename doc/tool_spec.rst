@@ -664,8 +664,8 @@ wires, and the detailed router, which keeps routed nets through its first
 iterations, routes them. It stops after its third iteration (0 to
 ``--route-iterations``), because the next one rips up routed nets. A fresh
 detailed-routing session reports violations of its own on nets that the flow
-routed (on the tiny block the same 36 spacing violations on clock nets with
-a non-default rule, with or without an edit), and a later iteration would
+routed (on the tiny block 36 to 59 spacing violations, every one on a clock
+net with a non-default rule, with or without an edit), and a later iteration would
 reroute those nets, clock trunks included. The report therefore counts the
 violations on edited nets and cells apart from the others, and counts every
 net outside the edit whose wiring changed. Both must be zero.

@@ -161,8 +161,8 @@ functional SDC (``--func-sdc``)     the block's flow SDC. With it, synchronizer 
 Scan specification
 ~~~~~~~~~~~~~~~~~~
 
-The tiny block's specification (``tests/cases/tiny/scan.toml``), shortened
-and with an exclusion added, shows the format:
+The tiny block's specification (``tests/cases/tiny/scan.toml``), shortened,
+shows the format:
 
 .. code-block:: toml
 
@@ -192,7 +192,7 @@ and with an exclusion added, shows the format:
     instances = ["slow_*", "sync_*"]
 
     [exclude]
-    instances = ["u_sync.meta*"]   # scan cells left out of every chain
+    instances = ['div_q$_SDFF_PP0_']   # scan cells left out of every chain
 
 - Instance names are the database's own, escapes included (``lfsr_q\[0\]``
   above). In a pattern ``*`` matches any run of characters and ``?`` one
@@ -317,6 +317,9 @@ file                     written by                       contents
                                                           before it
 ``timing_N_*.tsv``       repair-hold                      the timer's facts of round N at each corner
 ``round_N.drc.rpt``      repair-hold                      the detailed router's violations after round N
+``eco_N.log``            repair-hold                      openroad log of round N's edits, ECO route and
+                                                          extraction (round 0 extracts only)
+``timing_N_*.log``       repair-hold                      openroad log of round N's timing at each corner
 ======================== ================================ ==================================================
 
 The SCANDEF is meant for a later reorder. Because each of its chains holds
@@ -336,25 +339,28 @@ their SCANDEF PARTITION names. Below them are the lockup latches, the
 elements left out of scan, the search's time and last gain, and notes. Every
 chain or element that the pass left alone has its reason:
 
-=============================== ==============================================================
-report line                     meaning and action
-=============================== ==============================================================
-target over the water level     the ORDERED segments packed into the chain hold more bits
-                                than the level. This is expected, and the segment can be
-                                split if the balance matters.
-target under the water level    other chains of the partition were raised by their segments
-chain left alone, no element    the partition has fewer bits than chains. Remove the chain or
-                                move flops into the partition.
-chain left alone, unchanged     a restitch found its connections already as planned
-left out of scan, excluded      the ``[exclude]`` pattern that took it
-left out of scan, clock path    the flop's output reaches a clock pin (a divider, a clock
-                                select). Shifting it would change its own clock.
-note, segment at fixed START    a later SCANDEF reorder could split that segment (also for a
-                                fixed STOP). Check the reordered chains with ``hodden check``.
-note, first stage, no partner   a later reorder could end a run on that synchronizer first
-                                stage
-note, latch removed             a restitch found no hop that needs the latch any more
-=============================== ==============================================================
+==================================== ==============================================================
+section and line                     meaning and action
+==================================== ==============================================================
+Targets off the water level, a       the ORDERED segments packed into the chain hold more bits
+target above the level               than the level. This is expected, and the segment can be
+                                     split if the balance matters.
+Targets off the water level, a       other chains of the partition were raised by their segments
+target below the level
+Chains left alone, no element is     the partition has fewer bits than chains. Remove the chain or
+assigned to it                       move flops into the partition.
+Chains left alone, its present       a restitch found its connections already as planned
+connections already match the plan
+Left out of scan, excluded by the    the ``[exclude]`` pattern that took it
+specification
+Left out of scan, feeds a clock path the flop's output reaches a clock pin (a divider, a clock
+                                     select). Shifting it would change its own clock.
+Notes, ordered segment at the fixed  a later SCANDEF reorder could split that segment. Check the
+START or STOP                        reordered chains with ``hodden check``.
+Notes, first stage has no partner    a later reorder could end a run on that synchronizer first
+                                     stage
+Notes, latch is removed              a restitch found no hop that needs the latch any more
+==================================== ==============================================================
 
 The parity of a chain is the number of inversions from scan-in to scan-out,
 modulo two, and the tester pattern must follow it. The tool never adds or
@@ -363,8 +369,12 @@ drops an inverter, so parity changes only when the chain's elements change.
 The repair-hold report gives the cells added and, for each round, the worst
 scan hold slack, the counts under the margin and under zero, the worst setup
 slack, the misses that the pass created and the detailed router's violation
-count. It lists every scan endpoint under the margin in the first round,
-with its slack before and after and the string of delay cells added. The
+count. Only violations on edited nets and cells count against the pass. A
+fresh detailed-routing session also reports violations of its own on nets
+that the flow routed (clock tree nets on the tiny block), which are counted
+apart. The report lists
+every hold endpoint under the margin in the first round, scan or not, with
+its kind, its slack before and after and the string of delay cells added. The
 change list, replayed on the input database, gives the repaired netlist and
 the delay cells' places but not the routing. An endpoint still under the
 margin at the end has a reason:
@@ -513,6 +523,7 @@ partitions. The steps below run from the repository's top folder.
       $lib/asap7sc7p5t_SEQ_RVT_FF_nldm_220123.lib $lib/fakeram7_64x21.lib"
     common="--spec $tiny/scan.toml --library libraries/asap7.toml --liberty $fast
       --sdc $tiny/test_mode.sdc --func-sdc $tiny/constraint.sdc"
+    export NUM_CORES=3
 
     # STITCH
     cp $results/3_3_place_gp.odb $results/3_3_place_gp.start.odb
@@ -532,6 +543,9 @@ partitions. The steps below run from the repository's top folder.
     # TREE, ROUTING AND HOLD REPAIR
     make -C tests/cases/tiny route-from-place
     hodden check --db $results/6_final.odb --scandef $work/hodden_restitch/scan.def $common
+    python3 tools/chaincheck/chaincheck.py --db $results/6_final.odb --liberty $fast \
+        --sdc $tiny/test_mode.sdc --spec $tiny/scan.toml --scandef $work/hodden_restitch/scan.def \
+        --out $work/chaincheck
     slow=${fast//_FF_/_SS_}
     hodden repair-hold --db $results/6_final.odb --spec $tiny/scan.toml --library libraries/asap7.toml \
         --liberty-fast $fast --liberty-slow $slow --sdc $tiny/shift_hold.sdc \
@@ -547,22 +561,53 @@ partitions. The steps below run from the repository's top folder.
 The tiny block's ``place-from-gp`` target runs ``do-3_4_place_resized
 do-3_5_place_dp do-3_place do-3_place.sdc`` in one go, so the restitch reads
 ``3_5_place_dp.odb`` and the port step writes ``3_place.odb`` directly. Its
-``route-from-place`` target runs ``do-cts do-route do-finish``.
+``route-from-place`` target runs ``do-cts do-route do-finish``. The tiny
+block's Makefile gives ORFS four threads on make's command line, which
+``NUM_CORES`` in the environment does not change. ``flow/scan_ports.sh``
+takes ``NUM_CORES`` from the environment, and ORFS uses every core when it is
+unset.
 
-The stitch leaves the divider flop ``div_q`` out of scan, because its
-output clocks partition ``slow``, and reports 63 bits in four chains and no
-lockup latch, since neither partition holds two clocks. Partition ``core``
-holds 49 bits, so ``c1`` is full at its MAXBITS of 24 and ``c0`` takes 25 of
-its 30. ``c0`` starts with the eight falling-edge SRAM capture registers
-(``ram_q``), which form a SCANDEF run of their own. Partition ``slow`` holds
-14 bits in ``c2`` and ``c3``. Each scan flop inverts from SI to QN, so a
+The specification excludes the divider flop ``div_q``, whose output clocks
+partition ``slow`` (the export flags it as a clock path as well), so the
+report lists it as excluded by the specification. The stitch reports 63 bits
+in four chains and no lockup latch, since neither partition holds two
+clocks. Partition ``core`` holds 49 bits, so ``c1`` is full at its MAXBITS
+of 24 and ``c0`` takes 25 of its 30. ``c0`` starts with the eight
+falling-edge SRAM capture registers (``ram_q``), which form a SCANDEF run of
+their own. Partition ``slow`` holds 14 bits in ``c2`` and ``c3``. Each scan flop inverts from SI to QN, so a
 chain's parity is its bit count modulo two, except in ``c2``, where the
 inverter ahead of ``slow_q\[2\]`` makes it even. The restitch leaves ``c2``
-and ``c3`` as they are, and both checks report 6 SCANDEF chains and no
-fault. The rerun of global placement gives the same database byte for byte,
-so the replay applies every edit and gives exactly the stitched database.
+and ``c3`` as they are. Both checks report 6 SCANDEF chains and no fault.
+On ``6_final.odb`` the flow's setup repair has put a buffer in front of the
+SI pin of ``ram_q\[7\]``, which the SCANDEF names as a STOP. The export then
+enters that flop at the buffer, and the check takes the flop's own SI as its
+entry too. The chain checker traces all four chains to their scan-out ports
+and passes (59 hops, no fault).
 
-Without the hold repair, which was not part of that run, the steps took
-about two and a half minutes on three cores: placement 27 s, each hodden
-pass about 2 s, the steps to detailed placement 5 s, and the tree, routing
-and final stage 89 s.
+The hold repair finds four scan endpoints under its 1 ps margin at the fast
+corner, the worst at ``scan_out[3]`` (-12.5 ps), and pads each with one
+delay cell (three ``HB1xp67`` and one ``HB2xp67``) in one round. After it the
+worst scan hold slack is +6.3 ps and the worst scan setup slack at the slow
+corner is 416.5 ps. The 28 hold misses at the SRAM's inputs are functional
+paths and are reported as ``not_scan``. The ECO route reports 59 spacing
+violations, each involving a clock tree net that the flow routed, and none on an
+edited net or cell, so the pass exits with 0.
+
+The rerun of global placement gives the same database byte for byte, so the
+replay applies all 73 edits and gives exactly the stitched database.
+
+On a machine shared with other runs the steps took about five minutes:
+
+============================================= ==========
+step                                          time (s)
+============================================= ==========
+``make place``                                39
+each of stitch, restitch and check            3
+``place-from-gp``                             6
+``flow/scan_ports.sh``                        3
+``route-from-place``                          112 to 116
+chain checker                                 3
+``repair-hold`` (91 s in its ECO route)       102
+rerun of global placement                     4
+replay                                        0.3
+============================================= ==========
