@@ -193,6 +193,10 @@ Judging tools:
   counts as missing. It judges master, location and orientation, not the
   FIRM status, and protects a flop behind any macro pin, clock and enable
   pins included. The bar needs the three results to come from one start.
+  Sign-off's own `frozen` check compares every start cell (or every cell
+  but those its `except` list names), and the flow moves every cell that is
+  not protected, so it cannot judge the 515 protected cells alone and
+  `tools/frozen` stands in.
 - The scan length tool joins wire points that lie on one pin shape, since
   the router may pass through a pin's own metal, and counts that link's
   Manhattan length as wire.
