@@ -267,8 +267,12 @@ Test blocks and tests:
   toggled inputs in the block's Makefile is copied from the SDC by hand.
 - The divider `div2_q`'s clock pin slew is 67 to 69 ps at the typical
   corner against `signoff`'s 60 in every branch at 1810 ps, so `clocks`
-  fails. The tree hook clocks the divider from the core tree's root; its
-  net was not looked into.
+  fails. The tree hook (`post_cts.tcl`) connects the divider's clock pin to
+  the core clock mux's output net `clk_core`, which the mux cell itself
+  (`AO22x1`) drives, with the first balance buffer as its only other load
+  (read from the 1810 ps tool branch's final database). A clock buffer of
+  the divider's own on that net would sharpen the edge; it changes the
+  tree, so it waits for the next start.
 - The stock specification branch has 31 slew misses of 0.33 ns against 0.32
   on two cells' C pins, which the flow's repair left.
 - `make full` ran the three branches under `make -j 3`, and the job server
