@@ -13,6 +13,12 @@ TIMING = [(check, corner) for check in ("setup", "hold") for corner in ("SS", "F
 BRANCHES = ("stock", "tool", "stockspec")
 FROZEN_CHANGES = ("moved", "master", "orientation", "missing")
 MISSES = re.compile(r"\b(\d+) of (\d+) endpoints miss, by (\d+(?:\.\d*)?(?:[eE][-+]?\d+)?) ns in all")
+RELEASE_BRANCHES = ("tool", "stockspec")
+SHIFT_HOLD = ("hold/shift/FF", "output_hold/shift/FF")
+FAULT_COUNT = re.compile(r"FAULTS \((\d+)\)")
+CHAIN_HEADER = ["chain", "partition", "bits", "maxbits", "latches", "parity", "traced"]
+CHAIN_ROW = re.compile(r"\S+\s+\S+(?:\s+\d+){4}\s+(?:to scan-out|broken)")
+SHIFT_CELLS = re.compile(r"\d+ cells\b")
 
 
 class NotJudged(Exception):
@@ -25,8 +31,10 @@ class Inputs:
     def __init__(self, args):
         self.paths = {"stock-length": args.stock_length, "stockspec-length": args.stockspec_length,
                       "tool-length": args.tool_length, "stock-signoff": args.stock_signoff,
-                      "tool-signoff": args.tool_signoff,
-                      **{f"frozen-{branch}": getattr(args, f"frozen_{branch}") for branch in BRANCHES}}
+                      "tool-signoff": args.tool_signoff, "stockspec-signoff": args.stockspec_signoff,
+                      **{f"frozen-{branch}": getattr(args, f"frozen_{branch}") for branch in BRANCHES},
+                      **{f"{branch}-{kind}": getattr(args, f"{branch}_{kind}")
+                         for branch in RELEASE_BRANCHES for kind in ("chaincheck", "shifttest")}}
         self.loaded = {}
 
     def json(self, option):
@@ -38,6 +46,21 @@ class Inputs:
         if isinstance(self.loaded[option], NotJudged):
             raise self.loaded[option]
         return self.loaded[option]
+
+    def lines(self, option):
+        path = self.paths[option]
+        where = f"--{option} {path}"
+        if path is None:
+            raise NotJudged(f"--{option} was not given")
+        try:
+            content = Path(path).read_text()
+        except FileNotFoundError:
+            raise NotJudged(f"{where} is missing") from None
+        except OSError as error:
+            raise NotJudged(f"cannot read {where}: {error.strerror}") from None
+        except UnicodeDecodeError:
+            raise NotJudged(f"{where} is not text") from None
+        return where, [line.rstrip() for line in content.splitlines()]
 
     def length(self, option):
         data = self.json(option)
@@ -127,23 +150,35 @@ def count(container, key, where):
     return value
 
 
-def misses(report, name, where):
-    """Failing endpoints and total miss of one slack item."""
+def check(report, name, where):
     checks = report.get("checks")
-    slack = checks.get("slack") if isinstance(checks, dict) else None
-    if not isinstance(slack, dict) or not isinstance(slack.get("items"), list):
+    found = checks.get(name) if isinstance(checks, dict) else None
+    if not isinstance(found, dict):
+        raise NotJudged(f"{where} has no {name} check")
+    return found
+
+
+def slack_item(report, name, where):
+    slack = check(report, "slack", where)
+    if not isinstance(slack.get("items"), list):
         raise NotJudged(f"{where} has no slack check")
     found = [item for item in slack["items"] if isinstance(item, dict) and item.get("name") == name]
     if len(found) != 1:
         raise NotJudged(f"{where} has {len(found)} slack items {name}, not one")
     status = found[0].get("status")
-    if status == "pass":
-        return 0, Fraction(0)
-    if status != "fail":
+    if status not in ("pass", "fail"):
         raise NotJudged(f"{where}: slack item {name} has status {status}")
-    match = MISSES.search(str(found[0].get("text")))
+    return found[0]
+
+
+def misses(report, name, where):
+    """Failing endpoints and total miss of one slack item."""
+    item = slack_item(report, name, where)
+    if item["status"] == "pass":
+        return 0, Fraction(0)
+    match = MISSES.search(str(item.get("text")))
     if match is None:
-        raise NotJudged(f"{where}: cannot read the misses of {name} from '{found[0].get('text')}'")
+        raise NotJudged(f"{where}: cannot read the misses of {name} from '{item.get('text')}'")
     return int(match[1]), Fraction(match[3])
 
 
@@ -243,22 +278,98 @@ BARS = [("scan length", length_bar)] + [timing_bar(c, k) for c, k in TIMING] + [
     ("dont-touch cells and SRAM boundary registers unmoved", frozen_bar)]
 
 
+# RELEASE BARS OF EACH TOOL BRANCH
+
+def chain_count(lines, where):
+    headers = [index for index, line in enumerate(lines) if line.split() == CHAIN_HEADER]
+    if len(headers) != 1:
+        raise NotJudged(f"{where} has {len(headers)} chain tables, not one")
+    rows = []
+    for line in lines[headers[0] + 1:]:
+        if not line:
+            break
+        if not CHAIN_ROW.fullmatch(line.strip()):
+            raise NotJudged(f"{where}: cannot read the chain table line '{line.strip()}'")
+        rows.append(line)
+    if not rows:
+        raise NotJudged(f"{where} lists no chain")
+    return len(rows)
+
+
+def chains_bar(branch):
+    def judge(inputs):
+        where, lines = inputs.lines(f"{branch}-chaincheck")
+        counts = [int(match[1]) for match in map(FAULT_COUNT.fullmatch, lines) if match]
+        if len(counts) != 1:
+            raise NotJudged(f"{where} has {len(counts)} FAULTS lines, not one")
+        verdict = [line for line in lines if line][-1]
+        if verdict not in ("CHAINCHECK PASS", "CHAINCHECK FAIL"):
+            raise NotJudged(f"{where} ends with '{verdict}', not a chain checker verdict")
+        faults = counts[0]
+        if verdict == "CHAINCHECK PASS" and faults:
+            raise NotJudged(f"{where} passes with {faults} faults")
+        return (f"{verdict}, {chain_count(lines, where)} chains, {faults} faults",
+                verdict == "CHAINCHECK PASS")
+    return judge
+
+
+def shift_test_bar(branch):
+    def judge(inputs):
+        where, lines = inputs.lines(f"{branch}-shifttest")
+        filled = [line for line in lines if line]
+        if not filled:
+            raise NotJudged(f"{where} is empty")
+        verdict = filled[-1]
+        if verdict not in ("SHIFT PASS", "SHIFT FAIL"):
+            raise NotJudged(f"{where} ends with '{verdict}', not a shift test verdict")
+        detail = verdict
+        if len(filled) > 1 and SHIFT_CELLS.match(filled[-2]):
+            detail += f", {filled[-2]}"
+        return detail, verdict == "SHIFT PASS"
+    return judge
+
+
+def signoff_bar(name):
+    def bar(branch):
+        def judge(inputs):
+            option = f"{branch}-signoff"
+            where = f"--{option} {inputs.paths[option]}"
+            found = check(inputs.json(option), name, where)
+            status = found.get("status")
+            if status not in ("pass", "fail"):
+                raise NotJudged(f"{where}: {name} check has status {status}")
+            items = found.get("items")
+            if not isinstance(items, list) or not all(isinstance(item, dict) for item in items):
+                raise NotJudged(f"{where} lists no items of its {name} check")
+            passed = sum(1 for item in items if item.get("status") == "pass")
+            return f"{name} {status}, {passed} of {len(items)} items passed", status == "pass"
+        return judge
+    return bar
+
+
+def shift_hold_bar(branch):
+    def judge(inputs):
+        option = f"{branch}-signoff"
+        where = f"--{option} {inputs.paths[option]}"
+        report = inputs.json(option)
+        items = [slack_item(report, name, where) for name in SHIFT_HOLD]
+        return ("; ".join(f"{name} {item.get('text') or item['status']}"
+                          for name, item in zip(SHIFT_HOLD, items)),
+                all(item["status"] == "pass" for item in items))
+    return judge
+
+
+RELEASE_BARS = [(f"{name} {branch}", bar(branch)) for branch in RELEASE_BRANCHES for name, bar in (
+    ("chains", chains_bar), ("shift test", shift_test_bar),
+    ("logic equivalence", signoff_bar("equiv")), ("shift hold", shift_hold_bar),
+    ("legal placement", signoff_bar("placement")))]
+
+
 # VERDICT
 
-def main(argv=None):
-    parser = argparse.ArgumentParser(description="Bars that compare the tool branch with the stock branch")
-    parser.add_argument("--stock-length", help="scanlength.json of the stock branch")
-    parser.add_argument("--stockspec-length", help="scanlength.json of the stock specification branch")
-    parser.add_argument("--tool-length", help="scanlength.json of the tool branch, for information")
-    parser.add_argument("--stock-signoff", help="sign-off report.json of the stock branch")
-    parser.add_argument("--tool-signoff", help="sign-off report.json of the tool branch")
-    for branch in BRANCHES:
-        parser.add_argument(f"--frozen-{branch}", help=f"frozen.json of the {branch} branch")
-    args = parser.parse_args(argv)
-    inputs = Inputs(args)
-
+def judge_bars(bars, inputs):
     states = []
-    for name, judge in BARS:
+    for name, judge in bars:
         try:
             detail, met = judge(inputs)
         except NotJudged as reason:
@@ -267,11 +378,34 @@ def main(argv=None):
             continue
         print(f"{name:<18} {detail}  {'met' if met else 'MISSED'}")
         states.append(met)
+    return states
+
+
+def main(argv=None):
+    parser = argparse.ArgumentParser(description="Bars that compare the tool branch with the stock "
+                                                 "branch, and the release bars of each tool branch")
+    parser.add_argument("--stock-length", help="scanlength.json of the stock branch")
+    parser.add_argument("--stockspec-length", help="scanlength.json of the stock specification branch")
+    parser.add_argument("--tool-length", help="scanlength.json of the tool branch, for information")
+    parser.add_argument("--stock-signoff", help="sign-off report.json of the stock branch")
+    parser.add_argument("--tool-signoff", help="sign-off report.json of the tool branch")
+    parser.add_argument("--stockspec-signoff",
+                        help="sign-off report.json of the stock specification branch")
+    for branch in BRANCHES:
+        parser.add_argument(f"--frozen-{branch}", help=f"frozen.json of the {branch} branch")
+    for branch in RELEASE_BRANCHES:
+        parser.add_argument(f"--{branch}-chaincheck",
+                            help=f"chain checker report.txt of the {branch} branch")
+        parser.add_argument(f"--{branch}-shifttest", help=f"shift test log of the {branch} branch")
+    args = parser.parse_args(argv)
+    inputs = Inputs(args)
+    states = judge_bars(BARS, inputs)
 
     # TOOL BRANCH LENGTH
     if args.tool_length is not None:
         print(f"{'tool length':<18} {tool_length_note(inputs)}")
 
+    states += judge_bars(RELEASE_BARS, inputs)
     if None in states:
         print("BARS NOT JUDGED")
         return 2

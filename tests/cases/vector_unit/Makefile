@@ -351,7 +351,9 @@ frozen-stock frozen-tool frozen-stockspec: frozen-%:
 	test "$$(tail -1 $(JUDGE_DIR)/$*/frozen.log)" = "FROZEN PASS"
 
 # The bars that compare branches: scan length of stockspec against stock,
-# and timing, DRC and area of the tool branch against stock.
+# and timing, DRC and area of the tool branch against stock. Then the release
+# bars of the tool and stockspec branches: chain checker, shift test, logic
+# equivalence, shift hold at FF and legal placement.
 bars:
 	python3 $(REPO_DIR)/tools/bars/bars.py \
 	  --stock-length $(JUDGE_DIR)/stock/scanlength/scanlength.json \
@@ -359,5 +361,10 @@ bars:
 	  --tool-length $(JUDGE_DIR)/tool/scanlength/scanlength.json \
 	  --stock-signoff $(REPO_DIR)/build/signoff/stock/report.json \
 	  --tool-signoff $(REPO_DIR)/build/signoff/tool/report.json \
+	  --stockspec-signoff $(REPO_DIR)/build/signoff/stockspec/report.json \
 	  --frozen-stock $(JUDGE_DIR)/stock/frozen/frozen.json --frozen-tool $(JUDGE_DIR)/tool/frozen/frozen.json \
-	  --frozen-stockspec $(JUDGE_DIR)/stockspec/frozen/frozen.json
+	  --frozen-stockspec $(JUDGE_DIR)/stockspec/frozen/frozen.json \
+	  --tool-chaincheck $(JUDGE_DIR)/tool/$(JUDGE_STAGE)/chaincheck/report.txt \
+	  --stockspec-chaincheck $(JUDGE_DIR)/stockspec/$(JUDGE_STAGE)/chaincheck/report.txt \
+	  --tool-shifttest $(JUDGE_DIR)/tool/$(JUDGE_STAGE)/shifttest.log \
+	  --stockspec-shifttest $(JUDGE_DIR)/stockspec/$(JUDGE_STAGE)/shifttest.log
