@@ -160,8 +160,9 @@ class Flow:
         if name in self.serial_stages:
             # one branch at a time in this work folder
             (self.work / "locks").mkdir(parents=True, exist_ok=True)
-            lock = open(self.work / "locks" / f"{LOCK_NAMES.get(name, name)}.lock", "w")
-            print(f"[{variant}] {name}: waiting for the other branches' {name}", flush=True)
+            shared = LOCK_NAMES.get(name, name)
+            lock = open(self.work / "locks" / f"{shared}.lock", "w")
+            print(f"[{variant}] {name}: waiting for the other branches' {shared}", flush=True)
             fcntl.flock(lock, fcntl.LOCK_EX)
         print(f"[{variant}] {name}: running", flush=True)
         begin = time.time()
