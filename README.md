@@ -170,6 +170,32 @@ Tool:
 - An element whose clock edge the timer does not resolve (reached by a clock
   that is neither the shift clock nor a gate clock, or by both edges) stops
   the pass with `E_UNSUPPORTED`.
+- `repair-hold` routes its changed nets with a fresh detailed-route session
+  over the whole die, stopped after its third iteration because the next
+  one rips up routed nets. That session reports violations of its own on
+  clock nets with a non-default rule (36 to 59 on the tiny block), with or
+  without an edit, which the report counts apart from those on edited nets.
+  A local ECO router would avoid both the whole-die time and the extra
+  count; OpenROAD 26Q2 has none.
+- `repair-hold` chooses a string from Liberty tables with the sharpest
+  input edge, the lightest load and no wire, so its strings come out 13 to
+  18 ps above the margin on the tiny block. Its second and third rounds,
+  latch endpoints and the dont-touch lift at an SRAM boundary register have
+  run on the tiny block and in tests only.
+- `repair-hold` merges filler windows closer than 1 um, because the placer's
+  filler command does not see the fillers that it added for an earlier
+  window in the same session; the replay's own `add_filler` edit would be
+  the better place for that.
+- `repair-hold` times the fast corner with copies of the kit's sequential
+  Liberty files whose clock gate arcs have their `when` conditions removed,
+  so that the timer keeps the CLK-to-GCLK arc under test-mode case analysis
+  (the dropped arc below). Without the copies 519 hold endpoints behind the
+  clock gate went unchecked at full size.
+- The tiny block keeps two shift-mode SDCs for the repair's tests
+  (`shift_hold.sdc` and `shift_timing.sdc`) beside its test-mode SDC; they
+  should be one file.
+- The tiny block's Makefile gives ORFS four threads on make's command line,
+  so `NUM_CORES` in the environment does not lower it.
 
 Judging tools:
 
@@ -204,6 +230,10 @@ Judging tools:
   nothing captured depends on them, not their timing. An input that reaches
   a chain only under a rare combination of values could escape the random
   values.
+- `make bars` does not check that a branch's chain checker report, shift
+  test log and sign-off report were made from the same final database, so
+  a stale report would be judged as it stands. The shift test bar reads
+  only the log's last line.
 
 Test blocks and tests:
 
@@ -289,8 +319,9 @@ Test blocks and tests:
   branch's hold repair (run record of the tool branch). The block's scan
   preparation now keeps any flop whose output reaches a clock pin out of
   scan, so both stitchers leave the divider alone, and the full-size
-  branches were started again from the floorplan. The stitcher itself does
-  not yet refuse an element whose tap feeds a clock path.
+  branches were started again from the floorplan. The stitcher now leaves
+  an element whose tap feeds a clock path out of scan with that reason
+  (commit `157dcd8`).
 - The stock stitcher realizes 20 chains where the specification has 16, so it
   needs 40 tester channels against the 32 of the pin budget.
 - The vector unit's bench runs the full size only, because a signoff bench
