@@ -189,7 +189,7 @@ Tool:
 - `repair-hold` times the fast corner with copies of the kit's sequential
   Liberty files whose clock gate arcs have their `when` conditions removed,
   so that the timer keeps the CLK-to-GCLK arc under test-mode case analysis
-  (the dropped arc below). Without the copies 519 hold endpoints behind the
+  (the dropped arc above). Without the copies 519 hold endpoints behind the
   clock gate went unchecked at full size.
 - The tiny block keeps two shift-mode SDCs for the repair's tests
   (`shift_hold.sdc` and `shift_timing.sdc`) beside its test-mode SDC; they
