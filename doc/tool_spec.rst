@@ -659,7 +659,11 @@ locked, each cell then gets its own placement status back, the windows are
 filled again, and ``check_placement`` must pass.
 
 The edits are replayed inside incremental global routing, so that the global
-router reroutes only the nets they change. Those nets lose their detailed
+router reroutes only the nets they change. The fill is then taken out of the
+whole core for the detailed route and put back after it, as the flow routes
+before it fills; with the fill in place a fresh detailed-route session found
+no access point for a scan flop's SE pin beside a decap cell (DRT-1231) on the
+full-size tool branch. Those nets lose their detailed
 wires, and the detailed router, which keeps routed nets through its first
 iterations, routes them. It stops after its third iteration (0 to
 ``--route-iterations``), because the next one rips up routed nets. A fresh
@@ -709,6 +713,7 @@ file                contents
 ``endpoints.tsv``   hold and setup slack (ps) of every scan endpoint in each round
 ``timing_N_*.tsv``  the timer's facts of round N at each corner
 ``round_N.drc.rpt`` the detailed router's violations after round N
+``failed_*``        the log and change list of a round whose ECO step failed
 =================== ============================================================
 
 The change list uses the ops of the stitch (header fingerprint, lift,

@@ -120,8 +120,35 @@ if {$changes ne ""} {
     }
   }
   puts "hodden repair-hold: [dict size $touched] nets to route again"
+
+  # FILL OUT FOR THE ROUTE
+  # The flow routes before it fills. A detailed-route session that found the
+  # fill in place stopped with DRT-1231 (a scan flop's SE pin without an
+  # access point, beside a decap cell) on the full-size tool branch, so the
+  # fill is taken out for the route and put back after it.
+  set fill_masters {}
+  set fill_count 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] eq "CORE_SPACER"} {
+      if {[$master getName] ni $fill_masters} {
+        lappend fill_masters [$master getName]
+      }
+      odb::dbInst_destroy $inst
+      incr fill_count
+    }
+  }
+  puts "hodden repair-hold: $fill_count fill cells taken out for the route"
+
   set drc_report [file rootname $::env(HODDEN_OUT_DB)].drc.rpt
   detailed_route -verbose 1 -output_drc $drc_report -droute_end_iter $::env(HODDEN_ROUTE_ITERATIONS)
+
+  if {[llength $fill_masters]} {
+    filler_placement $fill_masters
+  }
+  if {[catch {check_placement -verbose} message]} {
+    refuse E_PLACEMENT "check_placement failed after the fill was put back: $message"
+  }
   # A fresh detailed-routing session finds violations of its own on nets
   # that the flow routed (on clock nets with a non-default rule above all),
   # so the violations are split by whether they touch an edited net or cell.
