@@ -66,6 +66,21 @@ if {[llength $unrouted]} {
   refuse E_UNROUTED "[llength $unrouted] nets of $::env(HODDEN_DB) have no detailed routing (first [lindex $unrouted 0])"
 }
 
+# Fill cells leave the block; their masters are returned.
+proc take_out_fill {block} {
+  set masters {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] eq "CORE_SPACER"} {
+      if {[$master getName] ni $masters} {
+        lappend masters [$master getName]
+      }
+      odb::dbInst_destroy $inst
+    }
+  }
+  return $masters
+}
+
 # EDITS AND ECO ROUTE
 # The edits are replayed between the incremental global routing calls, so
 # that the global router reroutes only the nets that they change. Those
@@ -76,6 +91,16 @@ if {[llength $unrouted]} {
 if {$changes ne ""} {
   set eco_start [clock milliseconds]
   global_route -start_incremental
+
+  # FILL OUT FOR THE ROUTE
+  # The flow routes before it fills. A detailed-route session that found the
+  # fill in place stopped with DRT-1231 (a scan flop's SE pin without an
+  # access point, beside a decap cell) on the full-size tool branch, so the
+  # fill is taken out for the route and put back after it. It goes before
+  # the edits, because the placer keeps the cells that it read at its first
+  # call and would see removed fill as still there.
+  set fill_masters [take_out_fill $block]
+  puts "hodden repair-hold: fill taken out for the route"
   set ::hodden_replay_in_place 1
   set ::env(HODDEN_CHANGES) $changes
   uplevel #0 [list source [file join [file dirname [info script]] replay.tcl]]
@@ -121,27 +146,17 @@ if {$changes ne ""} {
   }
   puts "hodden repair-hold: [dict size $touched] nets to route again"
 
-  # FILL OUT FOR THE ROUTE
-  # The flow routes before it fills. A detailed-route session that found the
-  # fill in place stopped with DRT-1231 (a scan flop's SE pin without an
-  # access point, beside a decap cell) on the full-size tool branch, so the
-  # fill is taken out for the route and put back after it.
-  set fill_masters {}
-  set fill_count 0
-  foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {[$master getType] eq "CORE_SPACER"} {
-      if {[$master getName] ni $fill_masters} {
-        lappend fill_masters [$master getName]
-      }
-      odb::dbInst_destroy $inst
-      incr fill_count
-    }
-  }
-  puts "hodden repair-hold: $fill_count fill cells taken out for the route"
-
+  # the windows that the edits filled again
+  take_out_fill $block
   set drc_report [file rootname $::env(HODDEN_OUT_DB)].drc.rpt
   detailed_route -verbose 1 -output_drc $drc_report -droute_end_iter $::env(HODDEN_ROUTE_ITERATIONS)
+
+  if {[llength $fill_masters]} {
+    filler_placement $fill_masters
+  }
+  if {[catch {check_placement -verbose} message]} {
+    refuse E_PLACEMENT "check_placement failed after the fill was put back: $message"
+  }
 
   if {[llength $fill_masters]} {
     filler_placement $fill_masters
