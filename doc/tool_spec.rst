@@ -656,14 +656,18 @@ either side, one row below and two above, clipped to the core. Windows less
 than 1 um apart are merged, because the placer's filler command does not see
 the fillers that it added for an earlier window in the same session. The new cells are legalized with every other placed cell
 locked, each cell then gets its own placement status back, the windows are
-filled again, and ``check_placement`` must pass.
+filled again, and ``check_placement`` must pass. These window edits are what
+a replay of the change list does on a filled database. In the pass itself the
+fill is already out for the route (below), so the windows find none.
 
 The edits are replayed inside incremental global routing, so that the global
-router reroutes only the nets they change. The fill is then taken out of the
-whole core for the detailed route and put back after it, as the flow routes
-before it fills; with the fill in place a fresh detailed-route session found
-no access point for a scan flop's SE pin beside a decap cell (DRT-1231) on the
-full-size tool branch. Those nets lose their detailed
+router reroutes only the nets they change. The fill is taken out of the whole
+core before the edits and again before the detailed route, and put back over
+the whole core after it, as the flow routes before it fills. With the fill in
+place a fresh detailed-route session found no access point for a scan flop's
+SE pin beside a decap cell (DRT-1231) on the full-size tool branch. The fill
+goes before the edits because the placer keeps the cells that it read at its
+first call, and would take fill removed later as still there. Those nets lose their detailed
 wires, and the detailed router, which keeps routed nets through its first
 iterations, routes them. It stops after its third iteration (0 to
 ``--route-iterations``), because the next one rips up routed nets. A fresh
