@@ -92,15 +92,6 @@ if {$changes ne ""} {
   set eco_start [clock milliseconds]
   global_route -start_incremental
 
-  # FILL OUT FOR THE ROUTE
-  # The flow routes before it fills. A detailed-route session that found the
-  # fill in place stopped with DRT-1231 (a scan flop's SE pin without an
-  # access point, beside a decap cell) on the full-size tool branch, so the
-  # fill is taken out for the route and put back after it. It goes before
-  # the edits, because the placer keeps the cells that it read at its first
-  # call and would see removed fill as still there.
-  set fill_masters [take_out_fill $block]
-  puts "hodden repair-hold: fill taken out for the route"
   set ::hodden_replay_in_place 1
   set ::env(HODDEN_CHANGES) $changes
   uplevel #0 [list source [file join [file dirname [info script]] replay.tcl]]
@@ -146,11 +137,32 @@ if {$changes ne ""} {
   }
   puts "hodden repair-hold: [dict size $touched] nets to route again"
 
-  # the windows that the edits filled again
-  take_out_fill $block
+  # FILL OUT FOR THE ROUTE
+  # The flow routes before it fills. A detailed-route session that found the
+  # fill in place stopped with DRT-1231 (a scan flop's SE pin without an
+  # access point, beside a decap cell) on the full-size tool branch, so the
+  # fill is taken out for the route and put back after it.
+  set fill_masters [take_out_fill $block]
   set drc_report [file rootname $::env(HODDEN_OUT_DB)].drc.rpt
   detailed_route -verbose 1 -output_drc $drc_report -droute_end_iter $::env(HODDEN_ROUTE_ITERATIONS)
 
+  # The placer keeps the cells that it read at its first call, the fill
+  # included, so a detailed placement with every cell locked makes it read
+  # them again before the fill goes back.
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] in {PLACED SUGGESTED}} {
+      lappend locked $inst [$inst getPlacementStatus]
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  set failed [catch {detailed_placement} message]
+  foreach {inst status} $locked {
+    $inst setPlacementStatus $status
+  }
+  if {$failed} {
+    refuse E_PLACEMENT "detailed_placement with every cell locked failed: $message"
+  }
   if {[llength $fill_masters]} {
     filler_placement $fill_masters
   }
@@ -158,12 +170,6 @@ if {$changes ne ""} {
     refuse E_PLACEMENT "check_placement failed after the fill was put back: $message"
   }
 
-  if {[llength $fill_masters]} {
-    filler_placement $fill_masters
-  }
-  if {[catch {check_placement -verbose} message]} {
-    refuse E_PLACEMENT "check_placement failed after the fill was put back: $message"
-  }
   # A fresh detailed-routing session finds violations of its own on nets
   # that the flow routed (on clock nets with a non-default rule above all),
   # so the violations are split by whether they touch an edited net or cell.
