@@ -40,7 +40,7 @@ beside `reduced` and keeps each target's log in `build/ci/`:
 | target | what |
 |---|---|
 | `make test` | developer tests (`tests/dev`), the tests written from the specification (`tests/unit`) and the flow scripts' tests (`tests/flow`) |
-| `make tiny` | the tiny block through placement and routing, the Tcl layer's tests and the integration tests |
+| `make tiny` | the tiny block through placement and routing, the Tcl layer's tests and the integration tests, among them `hodden repair-hold` on the routed tiny block, judged by the timer in a fresh process |
 | `make tools` | the judging tools' own tests, and the tiny block stitched by hodden and judged by them |
 | `make reduced` | the reduced vector unit through placement, stitch, detailed placement, restitch, the independent chain checker and the shift test |
 | `make faults` | the planted faults of `tests/faults/table.csv`, each of which a check must catch |
@@ -50,79 +50,102 @@ every branch from committed files, resuming from kept stage databases.
 
 ## Status
 
-Each figure names the run record (in `runs/`, which gives its commit) or the
-make target it comes from. The full-size figures come from the start of
-commit `5c3094b` (61% core utilization, core clock 1810 ps) and its three
-branches, run with `make full` from a clean worktree of that commit and
-judged at commits `3edd863` to `c5d999d`
-(`runs/2026-12-22-vector-unit-branches-1810.md`); the reduced block's come
-from CI. The earlier starts at 1600 and 1750 ps and their branches stay in
-`runs/` (Vector unit flow, Clock period and Floorplan). The stitcher changed
-after these runs (commit `157dcd8`, the five faults of the tool list that
-are now fixed); CI runs it on the reduced block, and the full-size branches
-have not been run with it.
+### Release 1.0
 
-At full size the stitcher has run end to end: stitch at global placement
-(61 s), restitch after detailed placement (57 s), the scan-port step, then
-the stock tree, routing and final stage. On its final database the
-independent chain checker and the shift test pass, `signoff` finds the
-logic equivalent to the RTL, and its routed scan length is 13,063.7 um
-against the stock branch's 19,181.2 um. The wire-length bar is judged on
-the branch that runs the stitcher on the stock branch's own chains:
-13,002.8 um, 32.2% below. Every comparative bar of `make bars` is met,
-DRC and the dont-touch comparison included. The zero shift-hold bar is
-missed, because shift-hold repair is not built: three chains' scan outputs
-miss output hold at the fast corner, and two scan inputs miss register hold
-by a few picoseconds.
+Release 1.0 is the vector unit run of `runs/2026-12-23-vector-unit-release-1.0.md`:
+`make full` once from a fresh clone of commit `afe921d` into an empty build
+folder, with the start (61% core utilization, core clock 1810 ps) coming out
+byte for byte as at commit `5c3094b`. The tool branch's repair stage was
+rerun once from the same stage databases with the repair-pass commits
+`d3d3cf0` and `b2611da` added, and its final stage was then run by hand, as
+the run record says. The bars were judged with `make bars` of commit
+`5c50985` and the whole `signoff run` with the pending rows of commit
+`84f867c`.
+
+Met on the release run: every chain bar, the shift test, logic equivalence,
+the wire-length bar (31.6% below the stock stitcher on the same start and
+chains, after the repair), functional setup, DRC, cell area, the protected
+cells and legal placement, and on the stock specification branch the zero
+shift-hold bar as well. Open: the tool branch's own repair stopped in its
+ECO detailed route (`DRT-1231`), so that branch misses zero shift hold
+(-11.0 ps register, -64.7 ps output at the fast corner) and, by 1.6 ps,
+functional hold at the fast corner on the same scan-input hop. `make bars`
+therefore ends `BARS MISSED`, and the whole `signoff run` on the tool branch
+does not pass.
 
 | bar (vector unit) | state | figure | from |
 |---|---|---|---|
-| chains within MAXBITS, balanced where capacity allows, ORDERED intact | met, full size (final database) and reduced | 16 chains, p0 8 x 473 bits (MAXBITS 520), p1 4 x 445 (MAXBITS 445, binding), 2 x 484 and 2 x 483 (MAXBITS 500); chain checker PASS | `runs/2026-12-22-vector-unit-branches-1810.md` |
-| every chain shifts in simulation of the final netlist | met, full size and reduced | 16 chains, 976 shift cycles on 68,038 cells, resets released and 65 held input bits toggled on every cycle, no mismatch | `runs/2026-12-22-vector-unit-branches-1810.md` |
-| functional logic unchanged | met, full size and reduced | `signoff` equiv passed on the tool branch (with scan enable at 0) | `runs/2026-12-22-vector-unit-branches-1810.md` |
-| zero shift-mode hold violations at the fast corner | missed | output hold at 3 of the tool branch's 16 scan outputs, -61.4 ps (chains that end on half-rate registers shifting on the rising edge); register hold -4.2 ps at 2 SI pins behind `scan_in[17]`; stock branch -48.7 and -2.4 ps; hold repair is not built | `runs/2026-12-22-vector-unit-branches-1810.md` |
-| a lockup latch on every hop that needs one, none elsewhere | met, full size (final database) and reduced | 8 latches, 8 hops between clock source points, chain checker PASS | `runs/2026-12-22-vector-unit-branches-1810.md` |
-| routed scan length at least 10% below the stock stitcher | met, full size and reduced | same start and chains: 13,002.8 um against 19,181.2 um, 32.2% below (30.0% at 1750 ps, 29.1% at 1600 ps); reduced block 4,738 um against 5,865 um, 19.2% below | `runs/2026-12-22-vector-unit-branches-1810.md`, `runs/2026-12-21-reduced-stockspec.md` |
-| functional setup, hold and DRC no worse than the stock branch; added cell area within 2% | met | setup at the slow corner met in both (tool 0 ps at lockup latch D pins, stock +16.6 ps); hold met in both; 0 router violations in every branch; cell area -0.01% | `runs/2026-12-22-vector-unit-branches-1810.md` (`make bars`) |
-| dont-touch flops and SRAM boundary registers keep place, orientation and master | met | 0 of 515 changed since the start in every branch | `runs/2026-12-22-vector-unit-branches-1810.md` (`make bars`) |
-| one stitching pass under 15 minutes on the vector unit | met | stitch 61 s, restitch 57 s, with the other branches running | `runs/2026-12-22-vector-unit-branches-1810.md` |
+| chains within MAXBITS, balanced where capacity allows, ORDERED intact | met, tool and stock specification branches | 16 chains, p0 8 x 473 bits (MAXBITS 520), p1 4 x 445 (MAXBITS 445, binding), 2 x 484 and 2 x 483 (MAXBITS 500); chain checker PASS on both | release run |
+| every chain shifts in simulation of the final netlist | met, both | 976 shift cycles on 68,239 cells (tool), 1,044 on 68,267 (stock specification), resets released and 65 held input bits toggled | release run |
+| functional logic unchanged | met, both | `signoff` equiv, 6 of 6 | release run |
+| zero shift-mode hold violations at the fast corner, register and output | met on the stock specification branch; missed on the tool branch | stock specification after its repair: +4.3 ps register, +13.6 ps output, every corner met; tool unrepaired: -11.0 ps at `scan_in[17]`'s first SI, -64.7 ps at 3 of 16 scan outputs | release run |
+| a lockup latch on every hop that needs one, none elsewhere | met | 8 latches on the 8 hops between clock source points (tool), chain checker PASS | release run |
+| routed scan length at least 10% below the stock stitcher | met | same start and chains, after the repair: 13,265.3 um against 19,392.3 um, 31.6% below; tool branch's own chains 13,228.4 um (unrepaired) | release run |
+| functional setup, hold and DRC no worse than the stock branch | setup and DRC met; hold missed by 1.6 ps | setup at the slow corner met in both (tool 0 ps at lockup latch D pins, stock +12.8 ps); hold at the fast corner tool -1.6 ps at one scan-input hop against stock +5.8 ps; 0 router violations in every branch | release run (`make bars`) |
+| added cell area within 2% | met | -0.06% | release run |
+| dont-touch flops and SRAM boundary registers keep place, orientation and master | met | 0 of 515 changed in every branch | release run |
+| legal placement | met | `signoff` placement, both branches | release run |
+| one pass under 15 minutes on the vector unit | met | stitch 49 s, restitch 37 s; hold repair 281 s without its route (1,064 s routing, 12 threads) | release run |
+
+The whole `signoff run` on the tool branch's final database passed 24
+checks, DRC, LVS and gate simulation among them. It fails `slack` on the
+shift-mode and functional hold above, which `signoff/pending` lists, and
+`clocks` is open on the divider's clock pin slew (below). Its figures are
+in `runs/signoff.csv`, written by `signoff run --record`.
+
+### Other figures
+
+The figures of the 1810 ps runs before the repair are in
+`runs/2026-12-22-vector-unit-branches-1810.md`; the earlier starts at 1600
+and 1750 ps and their branches stay in `runs/` (Vector unit flow, Clock
+period and Floorplan). The reduced block's figures come from CI.
+
+The stock branch, the baseline of every bar, ends at 65% utilization after
+fill, meets functional setup (+12.8 ps) and hold at sign-off and routes with
+no violation. Its sign-off fails `slack` (shift-mode output hold, which
+owners pad by hand), `clocks` (the divider's clock pin slew, below) and
+`electrical` (one SI pin at 0.3385 ns against 0.32 at the slow corner).
 
 CI (`.ci/run` on a clean clone with an empty HOME) passed at commit
-`157dcd8` in 12 minutes, on a machine shared with other runs: test 46 s, tiny 254 s and tools 284 s beside reduced 490 s, then
-faults 124 s (5 planted faults caught, 2 listed as equivalent).
-
-The stock branch, the baseline of every bar, ends at 64.8% utilization, meets
-functional setup (+16.6 ps) and hold at sign-off and routes with no
-violation. Its sign-off fails `slack` (the shift-mode hold above, which
-owners pad by hand) and `clocks` (the divider's clock pin slew, below).
+`d931af8` in 27 minutes on a machine shared with the full-size runs: test
+55 s, tiny 612 s and tools 308 s beside reduced 530 s, then faults 659 s
+(9 planted faults caught, 3 listed as equivalent).
 
 ## Known issues
 
-Each item has its reason. Items marked *open* are parts not built yet or bars
-not yet judged; the rest are weaknesses found by tests, probes or reading.
+Each item has its reason. Items marked *open* are parts not built yet and
+bars missed or not yet judged; the rest are weaknesses found by tests,
+probes or reading.
 
-Parts not built yet and bars not judged:
+Parts not built yet and bars missed:
 
-- *open* Shift-mode hold repair (`hodden repair-hold`) is built and runs in
-  the tool and stock specification branches after routing, but no
-  full-size branch has been judged with it yet, so the zero shift-hold bar
-  stays open (design review 8 and 13). Before it entered the flow it removed
-  the three scan-output misses of the 1750 ps tool branch's final database
-  with 5 delay cells; its detailed-route step works on the whole die (49
-  minutes, about 20 GB, at 3 threads).
+- *open* On the release run the tool branch's shift-hold repair stopped in
+  its ECO detailed route with `[ERROR DRT-1231] Pin
+  lane\[2\].u_lane.acc_q\[163\]$_SDFFE_PN0P_/SE does not have access
+  point`, in the 0th iteration, more than 50 um from the nearest edit,
+  after that session's pin access had reported no pin without an access
+  point. The same error came at the same pin with the fill taken out for
+  the route (commits `d3d3cf0`, `b2611da`), so the fill is not the cause;
+  the flow's own detailed route had routed that pin. The stock
+  specification branch's repair in the same run, and every tiny-block run,
+  finished. A local ECO router, or a route that leaves the flow's nets
+  fixed, would avoid the whole-die session in which this happens; neither
+  is in OpenROAD 26Q2 as far as we found.
 - *open* Reuse of a previous order after a netlist drop (`restitch
   --previous`) is not built and stops with `E_UNSUPPORTED` (design review 4).
 - *open* The load-store unit is not written.
-- *open* The zero shift-hold bar is missed at full size at the scan
-  outputs: 3 of the tool branch's 16 chains (61.4 ps at the fast corner)
-  and 2 of the stock branch's 20 (48.7 ps) end on a half-rate register
-  clocked on the falling edge. In shift mode such a register sees the shift
-  clock inverted, launches on the edge at which the tester samples, and is
-  clocked ahead of the mean arrival that the scan outputs are timed from.
-  Since the scan inputs have buffers, register hold from a scan input to its
-  first SI pin also misses by 2 to 9 ps in every branch, which the flow's
-  hold repair does not see, because the functional SDC times the scan ports
-  on `clk`. Hold repair (above) is meant to fix both.
+- *open* The zero shift-hold bar is met on the repaired stock
+  specification branch and missed on the tool branch, whose repair stopped
+  (above): 3 of its 16 chains end on a half-rate register clocked on the
+  falling edge, whose output hold at the scan outputs misses by up to
+  64.7 ps at the fast corner, and the buffered `scan_in[17]` misses
+  register hold at its first SI by 11.0 ps. In shift mode such a register
+  sees the shift clock inverted, launches on the edge at which the tester
+  samples, and is clocked ahead of the mean arrival that the scan outputs
+  are timed from. The scan-input hop also misses functional hold at the
+  fast corner by 1.6 ps on the unrepaired tool branch, which the flow's
+  hold repair does not see, because the functional SDC times the scan
+  ports on `clk`; on the 1810 ps run the same hop had +5.9 ps.
 
 Tool:
 
@@ -303,8 +326,14 @@ Test blocks and tests:
   (read from the 1810 ps tool branch's final database). A clock buffer of
   the divider's own on that net would sharpen the edge; it changes the
   tree, so it waits for the next start.
-- The stock specification branch has 31 slew misses of 0.33 ns against 0.32
-  on two cells' C pins, which the flow's repair left.
+- The stock specification branch has 45 slew misses of up to 0.352 ns
+  against 0.32 at the slow corner (31 at the 1810 ps run), on two cells' C
+  pins and a scan-out port buffer's input, and the stock branch one at an
+  SI pin (0.3385 ns), which the flow's repair left. They were not looked
+  into.
+- `make full` stops at the first branch stage that fails, before judging,
+  so a failed repair stage leaves every branch unjudged until the judging
+  targets are run by hand, as on the release run.
 - `make full` ran the three branches under `make -j 3`, and the job server
   reached ORFS's make, which then ran a stage's `do-` targets side by side.
   Commit `c5d999d` fixes it; the stock branch's fill and final stage at
