@@ -143,8 +143,27 @@ if {$changes ne ""} {
   # access point, beside a decap cell) on the full-size tool branch, so the
   # fill is taken out for the route and put back after it.
   set fill_masters [take_out_fill $block]
+
+  # NON-DEFAULT RULES OFF FOR THE ROUTE
+  # A fresh detailed-route session reports spacing violations of its own on
+  # every clock net that has a non-default rule (193 on the full-size stock
+  # specification branch), reroutes the nets around them, and on the tool
+  # branch stopped there with DRT-1231 on a pin that it had given access
+  # points. The rules are taken off the nets for the route and put back.
+  set rules {}
+  foreach net [$block getNets] {
+    set rule [$net getNonDefaultRule]
+    if {$rule ne "NULL"} {
+      lappend rules $net $rule
+      $net setNonDefaultRule NULL
+    }
+  }
+  puts "hodden repair-hold: non-default rules taken off [expr {[llength $rules] / 2}] nets for the route"
   set drc_report [file rootname $::env(HODDEN_OUT_DB)].drc.rpt
   detailed_route -verbose 1 -output_drc $drc_report -droute_end_iter $::env(HODDEN_ROUTE_ITERATIONS)
+  foreach {net rule} $rules {
+    $net setNonDefaultRule $rule
+  }
 
   # The placer keeps the cells that it read at its first call, the fill
   # included, so a detailed placement with every cell locked makes it read
