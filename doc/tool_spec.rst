@@ -717,7 +717,6 @@ file                contents
 ``endpoints.tsv``   hold and setup slack (ps) of every scan endpoint in each round
 ``timing_N_*.tsv``  the timer's facts of round N at each corner
 ``round_N.drc.rpt`` the detailed router's violations after round N
-``failed_*``        the log and change list of a round whose ECO step failed
 =================== ============================================================
 
 The change list uses the ops of the stitch (header fingerprint, lift,

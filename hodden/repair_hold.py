@@ -612,14 +612,7 @@ def repair_hold_pass(args) -> int:
                          "HODDEN_LIBERTY": " ".join(liberty["fast"])}
             begin = time.monotonic()
             log = stage / f"eco_{number}.log"
-            try:
-                run_openroad(TCL_DIR / "repair_hold_eco.tcl", variables, log, expect=spef, timeout=ECO_TIMEOUT_S)
-            except HoddenError:
-                # the scratch folder goes with the error, so its log and edits are kept
-                for kept in (log, changes):
-                    if kept is not None and kept.is_file():
-                        shutil.copyfile(kept, out / f"failed_{kept.name}")
-                raise
+            run_openroad(TCL_DIR / "repair_hold_eco.tcl", variables, log, expect=spef, timeout=ECO_TIMEOUT_S)
             seconds = time.monotonic() - begin
             text = log.read_text()
             routing = re.findall(r"^hodden repair-hold: routing (\d+) ms", text, re.M)
