@@ -671,12 +671,13 @@ first call, and would take fill removed later as still there. Those nets lose th
 wires, and the detailed router, which keeps routed nets through its first
 iterations, routes them. It stops after its third iteration (0 to
 ``--route-iterations``), because the next one rips up routed nets. A fresh
-detailed-routing session reports violations of its own on nets that the flow
-routed (on the tiny block 36 to 59 spacing violations, every one on a clock
-net with a non-default rule, with or without an edit), and a later iteration would
-reroute those nets, clock trunks included. The report therefore counts the
-violations on edited nets and cells apart from the others, and counts every
-net outside the edit whose wiring changed. Both must be zero.
+detailed-routing session reports spacing violations of its own on every
+clock net that has a non-default rule (36 to 59 on the tiny block, 193 on
+the full-size stock specification branch, with or without an edit), and
+reroutes around them, so the rules are taken off the nets for the route and
+put back after it. The tiny block's route then reports none. The report
+counts the violations on edited nets and cells apart from the others, and
+counts every net outside the edit whose wiring changed. Both must be zero.
 
 The block is then extracted and timed again.
 

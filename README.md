@@ -56,9 +56,9 @@ Release 1.0 is the vector unit run of `runs/2026-12-23-vector-unit-release-1.0.m
 `make full` once from a fresh clone of commit `afe921d` into an empty build
 folder, with the start (61% core utilization, core clock 1810 ps) coming out
 byte for byte as at commit `5c3094b`. The tool branch's repair stage was
-rerun once from the same stage databases with the repair-pass commits
-`d3d3cf0` and `b2611da` added, and its final stage was then run by hand, as
-the run record says. The bars were judged with `make bars` of commit
+rerun twice from the same stage databases with repair-pass commits added
+(`d3d3cf0` and `b2611da`, then `0e0b575`), and its final stage was then run
+by hand on the unrepaired database, as the run record says. The bars were judged with `make bars` of commit
 `5c50985` and the whole `signoff run` with the pending rows of commit
 `84f867c`.
 
@@ -87,11 +87,12 @@ does not pass.
 | legal placement | met | `signoff` placement, both branches | release run |
 | one pass under 15 minutes on the vector unit | met | stitch 49 s, restitch 37 s; hold repair 281 s without its route (1,064 s routing, 12 threads) | release run |
 
-The whole `signoff run` on the tool branch's final database passed 24
-checks, DRC, LVS and gate simulation among them. It fails `slack` on the
-shift-mode and functional hold above, which `signoff/pending` lists, and
-`clocks` is open on the divider's clock pin slew (below). Its figures are
-in `runs/signoff.csv`, written by `signoff run --record`.
+The whole `signoff run` on the tool branch's final database ends `SIGNOFF
+OPEN`: 25 checks pass, DRC, LVS, gate simulation and the recorded figures
+among them, and `slack` (the shift-mode and functional hold above) and
+`clocks` (the divider's clock pin slew, below) are open under their rows in
+`signoff/pending`. Its figures are in `runs/signoff.csv`, written by an
+earlier whole run with `--record`.
 
 ### Other figures
 
@@ -124,13 +125,17 @@ Parts not built yet and bars missed:
   lane\[2\].u_lane.acc_q\[163\]$_SDFFE_PN0P_/SE does not have access
   point`, in the 0th iteration, more than 50 um from the nearest edit,
   after that session's pin access had reported no pin without an access
-  point. The same error came at the same pin with the fill taken out for
-  the route (commits `d3d3cf0`, `b2611da`), so the fill is not the cause;
-  the flow's own detailed route had routed that pin. The stock
-  specification branch's repair in the same run, and every tiny-block run,
-  finished. A local ECO router, or a route that leaves the flow's nets
-  fixed, would avoid the whole-die session in which this happens; neither
-  is in OpenROAD 26Q2 as far as we found.
+  point. Two more tries stopped at the same pin: with the fill taken out
+  for the route (commits `d3d3cf0`, `b2611da`), and with the clock nets'
+  non-default rules taken off as well (`0e0b575`), where the session found
+  no violation at all before it stopped. So neither the fill nor the
+  violations that make the router reroute are the cause, and the router
+  appears to route that SE pin again for reasons of its own; the flow's
+  detailed route had routed it. The stock specification branch's repair in
+  the same run, and every tiny-block run, finished. A local ECO router, or
+  a route that leaves the flow's nets fixed, would avoid the whole-die
+  session in which this happens; neither is in OpenROAD 26Q2 as far as we
+  found.
 - *open* Reuse of a previous order after a netlist drop (`restitch
   --previous`) is not built and stops with `E_UNSUPPORTED` (design review 4).
 - *open* The load-store unit is not written.
@@ -195,11 +200,13 @@ Tool:
   the pass with `E_UNSUPPORTED`.
 - `repair-hold` routes its changed nets with a fresh detailed-route session
   over the whole die, stopped after its third iteration because the next
-  one rips up routed nets. That session reports violations of its own on
-  clock nets with a non-default rule (36 to 59 on the tiny block), with or
-  without an edit, which the report counts apart from those on edited nets.
-  A local ECO router would avoid both the whole-die time and the extra
-  count; OpenROAD 26Q2 has none.
+  one rips up routed nets. That session reports spacing violations of its
+  own on every clock net with a non-default rule (36 to 59 on the tiny
+  block, 193 at full size), so the pass takes the rules off for the route
+  and puts them back, and takes the fill out and puts it back over the
+  whole core. The new nets are therefore routed without the clock nets'
+  extra spacing. A local ECO router would avoid the whole-die session;
+  OpenROAD 26Q2 has none.
 - `repair-hold` chooses a string from Liberty tables with the sharpest
   input edge, the lightest load and no wire, so its strings come out 13 to
   18 ps above the margin on the tiny block. Its second and third rounds,

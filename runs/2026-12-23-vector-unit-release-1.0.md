@@ -34,6 +34,11 @@ What happened in the run, in order:
   stitch stages stamp the rest of the package, and `make tool` then reran
   only the repair stage. It stopped with the same error at the same pin
   after the same violation counts, so the fill was not the cause.
+- A third try took the clock nets' non-default rules off for the route
+  as well (commit `0e0b575`, branch commit `6173d7c`), since every
+  violation that the fresh session had reported on the stock specification
+  branch was a spacing violation on such a net. That session found no
+  violation at all, and still stopped with the same error at the same pin.
 - The tool branch's final stage was then run by hand on the unrepaired
   routed database (`5_route.unrepaired.odb` copied to `5_route.odb`, ORFS
   `do-finish do-gds` with the branch's own make arguments), and that
@@ -141,7 +146,13 @@ SIGNOFF FAIL vector_unit-tool (not signed off): 24 passed; failed: slack; open: 
 
 The six shift-mode hold items of `slack` were open under their pending row
 in that run; the functional hold item was not yet listed. The second whole
-run is quoted in the README.
+run, without `--record`, read all three rows:
+
+```
+OPEN  slack        35 of 42 items passed, 180 s
+PASS  record       15 of 15 items passed, 0 s
+SIGNOFF OPEN vector_unit-tool (not signed off): 25 passed; open: slack, clocks; not applicable: lock, frozen, antenna, rebuilt, levels, goals, faults
+```
 
 ## Before and after
 
@@ -165,9 +176,10 @@ did on the stock specification branch.
 
 ## Not done or not checked
 
-- The tool branch's repair did not finish, so the zero shift-hold bar and
-  functional hold at the fast corner are missed on it. The cause inside the
-  detailed router is not found; the fill is ruled out.
+- The tool branch's repair did not finish in three tries, so the zero
+  shift-hold bar and functional hold at the fast corner are missed on it.
+  The cause inside the detailed router is not found; the fill and the
+  clock nets' non-default rules are ruled out.
 - The repaired stock specification branch was judged with `--only
   timing,layout,logic`; no whole `signoff run` was made on it.
 - The stock branch's `electrical` miss (one SI pin) and the stock
