@@ -369,10 +369,8 @@ drops an inverter, so parity changes only when the chain's elements change.
 The repair-hold report gives the cells added and, for each round, the worst
 scan hold slack, the counts under the margin and under zero, the worst setup
 slack, the misses that the pass created and the detailed router's violation
-count. Only violations on edited nets and cells count against the pass. A
-fresh detailed-routing session also reports violations of its own on nets
-that the flow routed (clock tree nets on the tiny block), which are counted
-apart. The report lists
+count. Only violations on edited nets and cells count against the pass;
+any others are counted apart. The report lists
 every hold endpoint under the margin in the first round, scan or not, with
 its kind, its slack before and after and the string of delay cells added. The
 change list, replayed on the input database, gives the repaired netlist and
@@ -589,9 +587,11 @@ corner, the worst at ``scan_out[3]`` (-12.5 ps), and pads each with one
 delay cell (three ``HB1xp67`` and one ``HB2xp67``) in one round. After it the
 worst scan hold slack is +6.3 ps and the worst scan setup slack at the slow
 corner is 416.5 ps. The 28 hold misses at the SRAM's inputs are functional
-paths and are reported as ``not_scan``. The ECO route reports 59 spacing
-violations, each involving a clock tree net that the flow routed, and none on an
-edited net or cell, so the pass exits with 0.
+paths and are reported as ``not_scan``. In that trial the ECO route
+reported 59 spacing violations, each on a clock tree net with a non-default
+rule and none on an edited net or cell, so the pass exited with 0. The pass
+now takes those rules off for its route, and the tiny block's route reports
+no violation.
 
 The rerun of global placement gives the same database byte for byte, so the
 replay applies all 73 edits and gives exactly the stitched database.
