@@ -71,11 +71,11 @@ ECO detailed route (`DRT-1231`), so that branch misses zero shift hold
 (-11.0 ps register, -64.7 ps output at the fast corner) and, by 1.6 ps,
 functional hold at the fast corner on the same scan-input hop. `make bars`
 therefore ends `BARS MISSED`, and the whole `signoff run` on the tool branch
-does not pass.
+ends open rather than passed.
 
 | bar (vector unit) | state | figure | from |
 |---|---|---|---|
-| chains within MAXBITS, balanced where capacity allows, ORDERED intact | met, tool and stock specification branches | 16 chains, p0 8 x 473 bits (MAXBITS 520), p1 4 x 445 (MAXBITS 445, binding), 2 x 484 and 2 x 483 (MAXBITS 500); chain checker PASS on both | release run |
+| chains within MAXBITS, balanced where capacity allows, ORDERED intact | met, tool and stock specification branches | tool: 16 chains, p0 8 x 473 bits (MAXBITS 520), p1 4 x 445 (MAXBITS 445, binding), 2 x 484 and 2 x 483 (MAXBITS 500); stock specification: the stock stitcher's 20 chains; chain checker PASS on both | release run |
 | every chain shifts in simulation of the final netlist | met, both | 976 shift cycles on 68,239 cells (tool), 1,044 on 68,267 (stock specification), resets released and 65 held input bits toggled | release run |
 | functional logic unchanged | met, both | `signoff` equiv, 6 of 6 | release run |
 | zero shift-mode hold violations at the fast corner, register and output | met on the stock specification branch; missed on the tool branch | stock specification after its repair: +4.3 ps register, +13.6 ps output, every corner met; tool unrepaired: -11.0 ps at `scan_in[17]`'s first SI, -64.7 ps at 3 of 16 scan outputs | release run |
