@@ -29,13 +29,14 @@ What happened in the run, in order:
   fills, so commit `d3d3cf0` takes the fill out for the ECO route. A trial
   of that on the tiny block showed that the placer then refilled nothing,
   because it keeps the cells of its first call; `b2611da` makes it read
-  them again. Only these commits were cherry-picked onto `afe921d` in the
-  release clone (branch commits `83050e9`, `9f937d0`, `103697e`), since the
-  stitch stages stamp the rest of the package, and `make tool` then reran
-  only the repair stage. It stopped with the same error at the same pin
+  them again. Only these commits (with `0799c95`, whose try was stopped
+  when the tiny block showed it broke the change list's fingerprint) were
+  cherry-picked onto `afe921d` in the release clone, since the stitch
+  stages stamp the rest of the package, and `make tool` then reran only the
+  repair stage. It stopped with the same error at the same pin
   after the same violation counts, so the fill was not the cause.
 - A third try took the clock nets' non-default rules off for the route
-  as well (commit `0e0b575`, branch commit `6173d7c`), since every
+  as well (commit `0e0b575`, cherry-picked the same way), since every
   violation that the fresh session had reported on the stock specification
   branch was a spacing violation on such a net. That session found no
   violation at all, and still stopped with the same error at the same pin.
