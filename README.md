@@ -108,9 +108,10 @@ owners pad by hand), `clocks` (the divider's clock pin slew, below) and
 `electrical` (one SI pin at 0.3385 ns against 0.32 at the slow corner).
 
 CI (`.ci/run` on a clean clone with an empty HOME) passed at commit
-`d931af8` in 27 minutes on a machine shared with the full-size runs: test
-55 s, tiny 612 s and tools 308 s beside reduced 530 s, then faults 659 s
-(9 planted faults caught, 3 listed as equivalent).
+`b3697b0`, the last commit that changes code or tests, in 20.5 minutes on a
+machine shared with full-size runs: test 59 s, tiny 473 s and tools 268 s
+beside reduced 484 s, then faults 411 s (9 planted faults caught, 3 listed
+as equivalent).
 
 ## Known issues
 
