@@ -170,6 +170,11 @@ instance           cell         output
 ``u_clk_half_buf`` BUFx2        ``clk_half_out``
 ================== ============ =====================================================
 
+After the clock tree, the flow swaps ``u_clkmux_core`` for AO22x2 (post_cts.tcl),
+since it then drives the divider's clock pin 40 um away as well as the core
+tree, and the x1 cell left 68.7 ps of clock slew there at the typical corner
+against the 60 ps limit.
+
 The half-rate mux inverts. In functional mode the half-rate clock is the
 complement of ``div2_q``, which toggles on every rising edge of ``clk``, so
 the half-rate clock rises on the rising edges of ``clk`` at which ``div2_q``

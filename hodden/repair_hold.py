@@ -24,6 +24,10 @@ CELL_PREFIX = "hodden_hold_"
 # so the ECO route stops there.
 ROUTE_ITERATIONS = 2
 ECO_TIMEOUT_S = 4 * 3600                        # detailed routing visits the whole die
+# A pin that loses its access point in the ECO route (DRT-1231) has its net
+# routed afresh in a new try of the round, at most this many times a round.
+ACCESS_RETRIES = 3
+ACCESS_ERROR = re.compile(r"^\[ERROR DRT-1231\] Pin (\S+) does not have access point", re.M)
 WINDOW_HALF_WIDTH_UM = 1.5
 # Replay refills each window with the placer's own filler command, which does
 # not see the fillers that an earlier window's refill added in the same
@@ -545,6 +549,38 @@ def _cell_index(names) -> int:
     return max(found, default=-1) + 1
 
 
+def route_with_access_retries(attempt, log_for, reroute: list[str], pins_file: Path,
+                              retries: int = ACCESS_RETRIES) -> list[tuple[str, float]]:
+    """Run attempt(log) until it passes; after each DRT-1231 stop, name its pin in pins_file and try again.
+
+    reroute holds the pins named so far in the pass (later rounds keep them).
+    Returns the stopped tries as (pin, seconds). A stop for any other cause,
+    a pin named before, or more than `retries` stops raise.
+    """
+    stopped: list[tuple[str, float]] = []
+    while True:
+        log = log_for(len(stopped))
+        begin = time.monotonic()
+        try:
+            attempt(log)
+            return stopped
+        except HoddenError as error:
+            text = log.read_text(errors="replace") if log.is_file() else ""
+            pins = ACCESS_ERROR.findall(text)
+            if not pins:
+                raise
+            pin = pins[-1]
+            if pin in reroute:
+                raise HoddenError("E_TOOL", f"the ECO route stopped with DRT-1231 at {pin} again after its net "
+                                            f"was routed afresh; log {log}") from error
+            if len(stopped) >= retries:
+                raise HoddenError("E_TOOL", f"the ECO route stopped with DRT-1231 {len(stopped) + 1} times, "
+                                            f"last at {pin}; log {log}") from error
+            stopped.append((pin, time.monotonic() - begin))
+            reroute.append(pin)
+            pins_file.write_text("".join(line + "\n" for line in reroute))
+
+
 def repair_hold_pass(args) -> int:
     from hodden.cli import TCL_DIR, _input_file, _same_file, _toml_as_json, publish, run_openroad, staging
     from hodden.library import load_library
@@ -594,6 +630,7 @@ def repair_hold_pass(args) -> int:
     margin = args.margin
     steps: list[tuple[str, float]] = []
     violations: dict[int, dict] = {}
+    reroute: list[str] = []
 
     with staging(out) as stage:
         _toml_as_json(library_path, stage / "library.json")
@@ -609,11 +646,28 @@ def repair_hold_pass(args) -> int:
                          "HODDEN_OUT_DB": str(target) if target else "", "HODDEN_THREADS": str(args.threads),
                          "HODDEN_ROUTE_ITERATIONS": str(args.route_iterations), "HODDEN_CELL_PREFIX": CELL_PREFIX,
                          "HODDEN_PLATFORM_TCL": " ".join(map(str, platform_tcl)),
-                         "HODDEN_LIBERTY": " ".join(liberty["fast"])}
+                         "HODDEN_LIBERTY": " ".join(liberty["fast"]),
+                         "HODDEN_REROUTE_PINS": str(stage / "reroute_pins.txt") if reroute else ""}
+
+            def attempt(log: Path) -> None:
+                if reroute:
+                    variables["HODDEN_REROUTE_PINS"] = str(stage / "reroute_pins.txt")
+                run_openroad(TCL_DIR / "repair_hold_eco.tcl", variables, log, expect=spef, timeout=ECO_TIMEOUT_S)
+
+            def log_for(tries: int) -> Path:
+                return stage / (f"eco_{number}.log" if tries == 0 else f"eco_{number}_try_{tries + 1}.log")
+
             begin = time.monotonic()
-            log = stage / f"eco_{number}.log"
-            run_openroad(TCL_DIR / "repair_hold_eco.tcl", variables, log, expect=spef, timeout=ECO_TIMEOUT_S)
+            if changes:
+                stopped = route_with_access_retries(attempt, log_for, reroute, stage / "reroute_pins.txt")
+            else:
+                attempt(log_for(0))
+                stopped = []
+            for pin, seconds in stopped:
+                steps.append((f"round {number} ECO route stopped with DRT-1231 at {pin}", seconds))
+            log = log_for(len(stopped))
             seconds = time.monotonic() - begin
+            seconds -= sum(value for _, value in stopped)
             text = log.read_text()
             routing = re.findall(r"^hodden repair-hold: routing (\d+) ms", text, re.M)
             drc = re.findall(r"^hodden repair-hold: (\d+) routing violations after the ECO route, (\d+) on", text, re.M)
@@ -693,6 +747,7 @@ def repair_hold_pass(args) -> int:
         data = _report_data(history, rounds, merged, left, library, scan_outs, margin, signoff, steps,
                             fast_cells, args)
         data["routing"] = {str(number): counts for number, counts in violations.items()}
+        data["access_pins"] = list(reroute)
         (stage / "report.json").write_text(json.dumps(data, indent=1) + "\n")
         (stage / "report.txt").write_text(_report_text(data))
         (stage / "endpoints.tsv").write_text(_endpoint_table(history, library, scan_outs))
@@ -830,6 +885,9 @@ def _report_text(data: dict) -> str:
     for number, counts in data.get("routing", {}).items():
         lines.append(f"ECO route of round {number}: {counts['all']} routing violations, {counts['edited']} of them "
                      f"on edited nets or cells; {counts['rerouted']} other nets rerouted")
+    if data.get("access_pins"):
+        lines.append("Pins whose nets were routed afresh after the ECO route stopped with DRT-1231 "
+                     "(no access point): " + ", ".join(data["access_pins"]))
     lines.append("Steps")
     for name, seconds in data["steps"]:
         lines.append(f"  {name}: {seconds} s")

@@ -124,6 +124,37 @@ if {$changes ne ""} {
     }
   }
   close $channel
+
+  # PINS WITHOUT ACCESS
+  # A detailed route on a routed block can stop with DRT-1231 (a pin without
+  # an access point) on a net that no edit touched; with that net's wires
+  # destroyed as well, it routes (ASAP7 tool traps between a stock flow and
+  # sign-off, ECO notes). The pass names such pins in this file, one
+  # "instance/pin" a line as the router printed it, and runs the round again.
+  set access_nets 0
+  if {[info exists ::env(HODDEN_REROUTE_PINS)] && $::env(HODDEN_REROUTE_PINS) ne ""} {
+    set channel [open $::env(HODDEN_REROUTE_PINS) r]
+    while {[gets $channel text] >= 0} {
+      set text [string trim $text]
+      if {$text eq ""} {
+        continue
+      }
+      set slash [string last / $text]
+      set inst [expr {$slash > 0 ? [$block findInst [string range $text 0 [expr {$slash - 1}]]] : "NULL"}]
+      set term [expr {$inst ne "NULL" ? [$inst findITerm [string range $text [expr {$slash + 1}] end]] : "NULL"}]
+      if {$term eq "NULL"} {
+        close $channel
+        refuse E_TOOL "pin $text, to be routed afresh after DRT-1231, is not in $::env(HODDEN_DB)"
+      }
+      set net [$term getNet]
+      if {$net ne "NULL" && ![dict exists $touched [$net getName]]} {
+        dict set touched [$net getName] $net
+        incr access_nets
+      }
+    }
+    close $channel
+  }
+  puts "hodden repair-hold: $access_nets nets routed afresh for pins that lost their access point"
   set shapes [dict create]
   foreach net [$block getNets] {
     if {[$net getWire] ne "NULL" && ![dict exists $touched [$net getName]]} {

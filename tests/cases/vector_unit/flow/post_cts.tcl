@@ -125,6 +125,12 @@ if {$divider eq "NULL"} {
   error "post_cts: no divider flop div2_q"
 }
 [$divider findITerm CLK] connect $root_net
+# The RTL's AO22x1 mux then drives the first balance buffer and, 40 um away,
+# the divider's clock pin: sign-off read 68.7 ps of slew there at the typical
+# corner against the 60 ps clock limit in the release 1.0 run
+# (runs/2026-12-23-vector-unit-release-1.0.md). Its x2 twin gave 41 ps on the
+# same routed database and parasitics.
+replace_cell u_clkmux_core AO22x2_ASAP7_75t_R
 lassign [[[$block findInst u_clkmux_core] findITerm Y] getAvgXY] found root_x root_y
 set location [list [ord::dbu_to_microns $root_x] [ord::dbu_to_microns $root_y]]
 
