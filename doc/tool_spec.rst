@@ -679,6 +679,18 @@ put back after it. The tiny block's route then reports none. The report
 counts the violations on edited nets and cells apart from the others, and
 counts every net outside the edit whose wiring changed. Both must be zero.
 
+The router can still stop in its first iteration with DRT-1231 on a pin of a
+net that no edit touched (a scan flop's SE pin on the full-size tool branch,
+with the fill out and the rules off). The pass then names that pin in
+``reroute_pins.txt``, and runs the round's edits and route again in a new
+session, in which the net of every pin named so far in the pass loses its
+wires too and is routed afresh, as sign-off's notes advise (Tool traps
+between a stock flow and sign-off, section asap7 at 20,000 cells and more).
+A round is tried at most four
+times, and a pin that stops the route a second time fails the pass with
+``E_TOOL``. The report lists the pins, and these nets are not counted among
+the other nets whose wiring changed.
+
 The block is then extracted and timed again.
 
 Dont-touch and SRAM boundary cells keep their place and master. Where the

@@ -319,6 +319,9 @@ file                     written by                       contents
 ``round_N.drc.rpt``      repair-hold                      the detailed router's violations after round N
 ``eco_N.log``            repair-hold                      openroad log of round N's edits, ECO route and
                                                           extraction (round 0 extracts only)
+``eco_N_try_K.log``      repair-hold                      try K of round N, after the route stopped with
+                                                          DRT-1231 on the pins in ``reroute_pins.txt``
+``reroute_pins.txt``     repair-hold                      pins whose nets were routed afresh after DRT-1231
 ``timing_N_*.log``       repair-hold                      openroad log of round N's timing at each corner
 ======================== ================================ ==================================================
 

@@ -756,6 +756,8 @@ def repair_hold_pass(args) -> int:
                         if (path.suffix in (".log", ".tsv") and path.name != "endpoints.tsv")
                         or path.name.endswith(".drc.rpt"))
         names += sorted(path.name for path in stage.glob("changes_*.jsonl"))
+        if reroute:
+            names.append("reroute_pins.txt")
         publish(stage, out, names)
 
     scan_left = [item for item in left if item.kind != "not_scan"]

@@ -128,9 +128,10 @@ if {$changes ne ""} {
   # PINS WITHOUT ACCESS
   # A detailed route on a routed block can stop with DRT-1231 (a pin without
   # an access point) on a net that no edit touched; with that net's wires
-  # destroyed as well, it routes (ASAP7 tool traps between a stock flow and
-  # sign-off, ECO notes). The pass names such pins in this file, one
-  # "instance/pin" a line as the router printed it, and runs the round again.
+  # destroyed as well, it routes (Tool traps between a stock flow and
+  # sign-off, section asap7 at 20,000 cells and more). The pass names such
+  # pins in this file, one "instance/pin" a line as the router printed it,
+  # and runs the round again.
   set access_nets 0
   if {[info exists ::env(HODDEN_REROUTE_PINS)] && $::env(HODDEN_REROUTE_PINS) ne ""} {
     set channel [open $::env(HODDEN_REROUTE_PINS) r]
