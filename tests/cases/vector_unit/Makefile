@@ -273,12 +273,15 @@ tool:
 # EVERY FULL-SIZE RESULT
 # The third branch needs the stock branch's stitch, so that comes first, and
 # then the three branches run side by side, apart from detailed routing.
-# Judging follows, each tool in a fresh process.
+# Judging follows, each tool in a fresh process. A branch that fails leaves
+# the others to be judged, and the target then fails.
 full:
 	$(STAGES) start $(FULL)
 	$(MAKE) stock STOCK_UNTIL=stitch_gp
-	$(MAKE) -j 3 stock tool stockspec
-	$(MAKE) -k judge-stock judge-tool judge-stockspec measure frozen-stock frozen-tool frozen-stockspec bars
+	branches=0; $(MAKE) -k -j 3 stock tool stockspec || branches=$$?; \
+	judged=0; $(MAKE) -k judge-stock judge-tool judge-stockspec measure frozen-stock frozen-tool \
+	  frozen-stockspec bars || judged=$$?; \
+	test $$branches -eq 0 && test $$judged -eq 0
 
 # JUDGING THE FULL-SIZE BRANCHES
 # Each tool in a fresh process on the final database: sign-off (timing,
@@ -331,15 +334,17 @@ chains-tool chains-stockspec: chains-%:
 MEASURE_RESULTS  = $(REPO_DIR)/build/vector_unit/results/asap7/vector_unit
 MEASURE_BRANCHES ?= stock tool stockspec
 measure:
+	status=0; \
 	for entry in stock:$(MEASURE_RESULTS)/stockspec/stockspec.toml tool:$(CASE_DIR)/scan_full.toml \
 	             stockspec:$(MEASURE_RESULTS)/stockspec/stockspec.toml; do \
 	  branch=$${entry%%:*}; spec=$${entry#*:}; db=$(MEASURE_RESULTS)/$$branch/6_final.odb; \
 	  case " $(MEASURE_BRANCHES) " in *" $$branch "*) ;; *) continue ;; esac; \
-	  test -f $$db || { echo "measure: $$branch has no final database"; exit 1; }; \
-	  test -f $$spec || { echo "measure: $$spec is missing"; exit 1; }; \
+	  test -f $$db || { echo "measure: $$branch has no final database"; status=1; continue; }; \
+	  test -f $$spec || { echo "measure: $$spec is missing"; status=1; continue; }; \
 	  python3 $(REPO_DIR)/tools/scanlength/scanlength.py --db $$db --liberty $(JUDGE_LIBERTY) \
-	    --spec $$spec --expect-routed --out $(JUDGE_DIR)/$$branch/scanlength || exit 1; \
-	done
+	    --spec $$spec --expect-routed --out $(JUDGE_DIR)/$$branch/scanlength || status=1; \
+	done; \
+	exit $$status
 
 # Dont-touch flops and SRAM boundary registers of each final database against
 # the start.
