@@ -675,9 +675,14 @@ detailed-routing session reports spacing violations of its own on every
 clock net that has a non-default rule (36 to 59 on the tiny block, 193 on
 the full-size stock specification branch, with or without an edit), and
 reroutes around them, so the rules are taken off the nets for the route and
-put back after it. The tiny block's route then reports none. The report
-counts the violations on edited nets and cells apart from the others, and
-counts every net outside the edit whose wiring changed. Both must be zero.
+put back after it. The tiny block's route then reports none. Because the
+route stops early, it can leave Recheck markers, which ask a later iteration
+to check an area again and are no violation in themselves (six on the net of
+a rerouted SE pin at full size). Their boxes, grown by 1 um and joined where
+they overlap, are checked by the router's checker (``drt::check_drc``), whose
+markers count in their place. The report counts the violations on edited
+nets and cells apart from the others, and counts every net outside the edit
+whose wiring changed. Both must be zero.
 
 The router can still stop in its first iteration with DRT-1231 on a pin of a
 net that no edit touched (a scan flop's SE pin on the full-size tool branch,

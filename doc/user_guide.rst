@@ -292,38 +292,40 @@ Outputs
 A pass writes into ``--out`` only once the whole pass has succeeded, so a
 failed pass leaves the folder's earlier files as they were.
 
-======================== ================================ ==================================================
-file                     written by                       contents
-======================== ================================ ==================================================
-``stitched.odb``         stitch, restitch                 the restitched database (not with ``--dry-run``)
-``scan.def``             stitch, restitch                 SCANDEF (DEF 5.8 ``SCANCHAINS``), one chain for
-                                                          each run of one clock and edge, named
-                                                          ``<chain>_<k>``
-``test_mode.sdc``        stitch, restitch                 shift clock at ``shift_period_ns``, a generated
-                                                          clock on each clock gate output, case analysis on
-                                                          test mode and scan enable, scan port delays of a
-                                                          fifth of the shift period
-``changes.jsonl``        stitch, restitch, repair-hold    the change list, with its fingerprint header
-``report.txt``           stitch, restitch, repair-hold    the report, and ``report.json`` the same in JSON
-``snapshot.json``        stitch, restitch, check          what the export read from the database and the
-                                                          timer
-``export.log``           stitch, restitch, check          the export's openroad log
-``replay.log``           stitch, restitch                 the edits' openroad log
-``check.txt``            check (with ``--out``)           one line for each fault, then the count
-``repaired.odb``         repair-hold                      the repaired and routed database
-``endpoints.tsv``        repair-hold                      hold and setup slack (ps) of every scan endpoint
-                                                          in each round
-``changes_N.jsonl``      repair-hold                      the change list of round N, against the database
-                                                          before it
-``timing_N_*.tsv``       repair-hold                      the timer's facts of round N at each corner
-``round_N.drc.rpt``      repair-hold                      the detailed router's violations after round N
-``eco_N.log``            repair-hold                      openroad log of round N's edits, ECO route and
-                                                          extraction (round 0 extracts only)
-``eco_N_try_K.log``      repair-hold                      try K of round N, after the route stopped with
-                                                          DRT-1231 on the pins in ``reroute_pins.txt``
-``reroute_pins.txt``     repair-hold                      pins whose nets were routed afresh after DRT-1231
-``timing_N_*.log``       repair-hold                      openroad log of round N's timing at each corner
-======================== ================================ ==================================================
+========================== ================================ ==================================================
+file                       written by                       contents
+========================== ================================ ==================================================
+``stitched.odb``           stitch, restitch                 the restitched database (not with ``--dry-run``)
+``scan.def``               stitch, restitch                 SCANDEF (DEF 5.8 ``SCANCHAINS``), one chain for
+                                                            each run of one clock and edge, named
+                                                            ``<chain>_<k>``
+``test_mode.sdc``          stitch, restitch                 shift clock at ``shift_period_ns``, a generated
+                                                            clock on each clock gate output, case analysis on
+                                                            test mode and scan enable, scan port delays of a
+                                                            fifth of the shift period
+``changes.jsonl``          stitch, restitch, repair-hold    the change list, with its fingerprint header
+``report.txt``             stitch, restitch, repair-hold    the report, and ``report.json`` the same in JSON
+``snapshot.json``          stitch, restitch, check          what the export read from the database and the
+                                                            timer
+``export.log``             stitch, restitch, check          the export's openroad log
+``replay.log``             stitch, restitch                 the edits' openroad log
+``check.txt``              check (with ``--out``)           one line for each fault, then the count
+``repaired.odb``           repair-hold                      the repaired and routed database
+``endpoints.tsv``          repair-hold                      hold and setup slack (ps) of every scan endpoint
+                                                            in each round
+``changes_N.jsonl``        repair-hold                      the change list of round N, against the database
+                                                            before it
+``timing_N_*.tsv``         repair-hold                      the timer's facts of round N at each corner
+``round_N.drc.rpt``        repair-hold                      the detailed router's violations after round N
+``round_N.recheck_K.rpt``  repair-hold                      the router's checker on the K-th area of Recheck
+                                                            markers after round N
+``eco_N.log``              repair-hold                      openroad log of round N's edits, ECO route and
+                                                            extraction (round 0 extracts only)
+``eco_N_try_K.log``        repair-hold                      try K of round N, after the route stopped with
+                                                            DRT-1231 on the pins in ``reroute_pins.txt``
+``reroute_pins.txt``       repair-hold                      pins whose nets were routed afresh after DRT-1231
+``timing_N_*.log``         repair-hold                      openroad log of round N's timing at each corner
+========================== ================================ ==================================================
 
 The SCANDEF is meant for a later reorder. Because each of its chains holds
 one clock and edge, a DEF-legal reorder can never join two clocks without a

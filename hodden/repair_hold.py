@@ -672,8 +672,11 @@ def repair_hold_pass(args) -> int:
             routing = re.findall(r"^hodden repair-hold: routing (\d+) ms", text, re.M)
             drc = re.findall(r"^hodden repair-hold: (\d+) routing violations after the ECO route, (\d+) on", text, re.M)
             others = re.findall(r"^hodden repair-hold: (\d+) other nets rerouted", text, re.M)
+            recheck = re.findall(r"^hodden repair-hold: (\d+) Recheck markers in (\d+) areas", text, re.M)
             if drc and others:
                 violations[number] = {"all": int(drc[0][0]), "edited": int(drc[0][1]), "rerouted": int(others[0])}
+                if recheck:
+                    violations[number]["recheck_markers"] = int(recheck[0][0])
             if routing:
                 steps.append((f"round {number} edits and ECO route", int(routing[0]) / 1000.0))
                 seconds -= int(routing[0]) / 1000.0
@@ -754,7 +757,7 @@ def repair_hold_pass(args) -> int:
         names = ["repaired.odb", "changes.jsonl", "report.txt", "report.json", "endpoints.tsv"]
         names += sorted(path.name for path in stage.iterdir()
                         if (path.suffix in (".log", ".tsv") and path.name != "endpoints.tsv")
-                        or path.name.endswith(".drc.rpt"))
+                        or path.name.endswith(".drc.rpt") or ".recheck_" in path.name)
         names += sorted(path.name for path in stage.glob("changes_*.jsonl"))
         if reroute:
             names.append("reroute_pins.txt")
@@ -886,7 +889,9 @@ def _report_text(data: dict) -> str:
     lines.append("")
     for number, counts in data.get("routing", {}).items():
         lines.append(f"ECO route of round {number}: {counts['all']} routing violations, {counts['edited']} of them "
-                     f"on edited nets or cells; {counts['rerouted']} other nets rerouted")
+                     f"on edited nets or cells; {counts['rerouted']} other nets rerouted"
+                     + (f"; {counts['recheck_markers']} Recheck markers checked again"
+                        if counts.get("recheck_markers") else ""))
     if data.get("access_pins"):
         lines.append("Pins whose nets were routed afresh after the ECO route stopped with DRT-1231 "
                      "(no access point): " + ", ".join(data["access_pins"]))

@@ -66,6 +66,84 @@ if {[llength $unrouted]} {
   refuse E_UNROUTED "[llength $unrouted] nets of $::env(HODDEN_DB) have no detailed routing (first [lindex $unrouted 0])"
 }
 
+# ROUTER MARKERS
+# A marker is {type sources box}, the box in microns. A missing report reads
+# as no marker, as the router writes none when it finds none.
+proc read_markers {path} {
+  set markers {}
+  if {![file exists $path]} {
+    return $markers
+  }
+  set channel [open $path r]
+  set type ""
+  set sources ""
+  set number {-?[0-9]+(?:\.[0-9]+)?}
+  while {[gets $channel line] >= 0} {
+    set line [string trim $line]
+    if {$line eq ""} {
+      continue
+    }
+    if {[regexp {^violation type: *(.+)$} $line -> found] && $type eq ""} {
+      set type [string trim $found]
+      set sources ""
+    } elseif {[regexp {^srcs:(.*)$} $line -> found] && $type ne "" && $sources eq ""} {
+      set sources [list [regexp -all -inline {\S+} $found]]
+    } elseif {[regexp "^bbox = \\(($number), ($number)\\) - \\(($number), ($number)\\) on Layer \\S+$" \
+                 $line -> x1 y1 x2 y2] && $type ne ""} {
+      lappend markers [list $type [lindex $sources 0] [list $x1 $y1 $x2 $y2]]
+      set type ""
+    } else {
+      close $channel
+      refuse E_TOOL "$path: line does not parse where it stands: $line"
+    }
+  }
+  close $channel
+  if {$type ne ""} {
+    refuse E_TOOL "$path: the last marker has no box"
+  }
+  return $markers
+}
+
+# One key for markers that differ only in the order of their sources or the
+# digits of their box.
+proc marker_key {marker} {
+  lassign $marker type sources box
+  return [list $type [lsort $sources] [lmap value $box {format %.4f $value}]]
+}
+
+proc inside {box area} {
+  lassign $box x1 y1 x2 y2
+  lassign $area a1 b1 a2 b2
+  return [expr {$x1 >= $a1 && $y1 >= $b1 && $x2 <= $a2 && $y2 <= $b2}]
+}
+
+# Boxes grown by the gap and joined while any two overlap.
+proc merge_boxes {boxes gap} {
+  set merged {}
+  foreach box $boxes {
+    lassign $box x1 y1 x2 y2
+    lappend merged [list [expr {$x1 - $gap}] [expr {$y1 - $gap}] [expr {$x2 + $gap}] [expr {$y2 + $gap}]]
+  }
+  set joined 1
+  while {$joined} {
+    set joined 0
+    for {set first 0} {$first < [llength $merged] && !$joined} {incr first} {
+      for {set second [expr {$first + 1}]} {$second < [llength $merged]} {incr second} {
+        lassign [lindex $merged $first] a1 b1 a2 b2
+        lassign [lindex $merged $second] c1 d1 c2 d2
+        if {$a1 <= $c2 && $c1 <= $a2 && $b1 <= $d2 && $d1 <= $b2} {
+          set merged [lreplace $merged $second $second]
+          lset merged $first [list [expr {min($a1, $c1)}] [expr {min($b1, $d1)}] \
+            [expr {max($a2, $c2)}] [expr {max($b2, $d2)}]]
+          set joined 1
+          break
+        }
+      }
+    }
+  }
+  return $merged
+}
+
 # Fill cells leave the block; their masters are returned.
 proc take_out_fill {block} {
   set masters {}
@@ -193,6 +271,53 @@ if {$changes ne ""} {
   puts "hodden repair-hold: non-default rules taken off [expr {[llength $rules] / 2}] nets for the route"
   set drc_report [file rootname $::env(HODDEN_OUT_DB)].drc.rpt
   detailed_route -verbose 1 -output_drc $drc_report -droute_end_iter $::env(HODDEN_ROUTE_ITERATIONS)
+
+  # RECHECK MARKERS
+  # The router leaves a Recheck marker where a later iteration was to check
+  # its own work again, and the route stops before that iteration. Each
+  # group of them is checked by the router's checker, whose markers then
+  # stand for the group.
+  set markers {}
+  set recheck {}
+  foreach marker [read_markers $drc_report] {
+    if {[lindex $marker 0] eq "Recheck"} {
+      lappend recheck [lindex $marker 2]
+    } else {
+      lappend markers $marker
+    }
+  }
+  set groups [merge_boxes $recheck 1.0]
+
+  # The checker reports again whatever lies in its area, so the route's own
+  # markers there give way to its report, and a marker is counted once.
+  set checked [dict create]
+  foreach marker $markers {
+    set covered 0
+    foreach area $groups {
+      if {[inside [lindex $marker 2] $area]} {
+        set covered 1
+      }
+    }
+    if {!$covered} {
+      dict set checked [marker_key $marker] $marker
+    }
+  }
+  set index 0
+  foreach box $groups {
+    set report [file rootname $drc_report].recheck_[incr index].rpt
+    file delete $report
+    drt::check_drc -box [lmap value $box {ord::microns_to_dbu $value}] -output_file $report \
+      -marker_name hodden_recheck_$index
+    if {![file exists $report]} {
+      refuse E_TOOL "the router's checker wrote no $report"
+    }
+    foreach marker [read_markers $report] {
+      dict set checked [marker_key $marker] $marker
+    }
+  }
+  set markers [dict values $checked]
+  puts "hodden repair-hold: [llength $recheck] Recheck markers in [llength $groups] areas checked again"
+
   foreach {net rule} $rules {
     $net setNonDefaultRule $rule
   }
@@ -224,20 +349,14 @@ if {$changes ne ""} {
   # A fresh detailed-routing session finds violations of its own on nets
   # that the flow routed (on clock nets with a non-default rule above all),
   # so the violations are split by whether they touch an edited net or cell.
-  set violations 0
+  set violations [llength $markers]
   set own 0
-  if {[file exists $drc_report]} {
-    set channel [open $drc_report r]
-    set text [read $channel]
-    close $channel
-    foreach entry [regexp -all -inline -line {^\s*srcs:.*$} $text] {
-      incr violations
-      foreach source [lrange [split [string trim $entry]] 1 end] {
-        set name [string range $source [expr {[string first : $source] + 1}] end]
-        if {[dict exists $touched $name] || [string match $cell_prefix* $name]} {
-          incr own
-          break
-        }
+  foreach marker $markers {
+    foreach source [lindex $marker 1] {
+      set name [string range $source [expr {[string first : $source] + 1}] end]
+      if {[dict exists $touched $name] || [string match $cell_prefix* $name]} {
+        incr own
+        break
       }
     }
   }
