@@ -108,10 +108,9 @@ owners pad by hand), `clocks` (the divider's clock pin slew, below) and
 `electrical` (one SI pin at 0.3385 ns against 0.32 at the slow corner).
 
 CI (`.ci/run` on a clean clone with an empty HOME) passed at commit
-`b3697b0`, the last commit that changes code or tests, in 20.5 minutes on a
-machine shared with full-size runs: test 59 s, tiny 473 s and tools 268 s
-beside reduced 484 s, then faults 411 s (9 planted faults caught, 3 listed
-as equivalent).
+`fb00c2b` in 18.3 minutes on a machine shared with a full-size run: test
+40 s, tiny 427 s and tools 225 s beside reduced 401 s, then faults 399 s (9
+planted faults caught, 3 listed as equivalent).
 
 ## Known issues
 
@@ -208,6 +207,18 @@ Tool:
   whole core. The new nets are therefore routed without the clock nets'
   extra spacing. A local ECO router would avoid the whole-die session;
   OpenROAD 26Q2 has none.
+- After the ECO route stops with DRT-1231, `repair-hold` matches the
+  router's error line from its start and routes the named pin's net
+  afresh; a named pin that has no net is accepted and not counted, so a
+  second stop on it ends the pass. Its route report is read as no
+  violation when the router wrote none.
+- `repair-hold` checks Recheck areas with the router's checker in the
+  route's own session, right after the route, with the fill still out and
+  the clock nets' rules off. The checker keeps its design between calls, so
+  it would not see an edit made after its first call; the pass makes none
+  in between. Markers that differ only in the order of their sources or
+  the digits of their box count once, and that normalization has no test
+  of its own.
 - `repair-hold` chooses a string from Liberty tables with the sharpest
   input edge, the lightest load and no wire, so its strings come out 13 to
   18 ps above the margin on the tiny block. Its second and third rounds,
@@ -339,9 +350,6 @@ Test blocks and tests:
   pins and a scan-out port buffer's input, and the stock branch one at an
   SI pin (0.3385 ns), which the flow's repair left. They were not looked
   into.
-- `make full` stops at the first branch stage that fails, before judging,
-  so a failed repair stage leaves every branch unjudged until the judging
-  targets are run by hand, as on the release run.
 - `make full` ran the three branches under `make -j 3`, and the job server
   reached ORFS's make, which then ran a stage's `do-` targets side by side.
   Commit `c5d999d` fixes it; the stock branch's fill and final stage at
