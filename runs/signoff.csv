@@ -1,14 +1,14 @@
 name,figure,value
-vector_unit-tool,cell_area_um2,8983.7
+vector_unit-tool,cell_area_um2,8981.72
 vector_unit-tool,core_area_um2,20663.5
 vector_unit-tool,die_area_um2,21883.6
 vector_unit-tool,excepted_endpoints,326
 vector_unit-tool,exceptions,9
-vector_unit-tool,hold_slack_ns,-0.066377
+vector_unit-tool,hold_slack_ns,0.003177
 vector_unit-tool,max_delays_ns,1
 vector_unit-tool,period_ns,1.81
-vector_unit-tool,power_mw,28.6137
+vector_unit-tool,power_mw,28.6139
 vector_unit-tool,setup_slack_ns,0
 vector_unit-tool,synth_cells,70896
 vector_unit-tool,timed_endpoints,31204
-vector_unit-tool,wire_length_um,343587
+vector_unit-tool,wire_length_um,343592

@@ -52,47 +52,40 @@ every branch from committed files, resuming from kept stage databases.
 
 ### Release 1.0
 
-Release 1.0 is the vector unit run of `runs/2026-12-23-vector-unit-release-1.0.md`:
-`make full` once from a fresh clone of commit `afe921d` into an empty build
-folder, with the start (61% core utilization, core clock 1810 ps) coming out
-byte for byte as at commit `5c3094b`. The tool branch's repair stage was
-rerun twice from the same stage databases with repair-pass commits added
-(`d3d3cf0` and `b2611da`, then `0e0b575`), and its final stage was then run
-by hand on the unrepaired database, as the run record says. The bars were judged with `make bars` of commit
-`5c50985` and the whole `signoff run` with the pending rows of commit
-`84f867c`.
+Release 1.0 is the vector unit run of
+`runs/2026-12-23-vector-unit-release-1.0-rerun.md`: `make full` once from a
+fresh clone of commit `e262d04` into an empty build folder, with the start
+(61% core utilization, core clock 1810 ps) coming out byte for byte as at
+commit `5c3094b`. Its judging and `make bars` ran inside `make full`; the
+stock branch's sign-off was run once more alone, and the whole `signoff
+run` on the tool branch was run after it with the pending rows of this
+commit. The first release run (`runs/2026-12-23-vector-unit-release-1.0.md`,
+commit `afe921d`) stays as history: there the tool branch's repair stopped
+in its ECO route with DRT-1231.
 
-Met on the release run: every chain bar, the shift test, logic equivalence,
-the wire-length bar (31.6% below the stock stitcher on the same start and
-chains, after the repair), functional setup, DRC, cell area, the protected
-cells and legal placement, and on the stock specification branch the zero
-shift-hold bar as well. Open: the tool branch's own repair stopped in its
-ECO detailed route (`DRT-1231`), so that branch misses zero shift hold
-(-11.0 ps register, -64.7 ps output at the fast corner) and, by 1.6 ps,
-functional hold at the fast corner on the same scan-input hop. `make bars`
-therefore ends `BARS MISSED`, and the whole `signoff run` on the tool branch
-ends open rather than passed.
+`make bars` ends `BARS MET`: every bar is met on the tool branch, and the
+wire-length bar on the stock specification branch. The whole `signoff run`
+on the tool branch's final database ends `SIGNOFF OPEN` with 25 checks
+passed, DRC, LVS, gate simulation, slack and routing among them. Open is
+one item of `clocks`, the clock slew at the typical corner (65.3 ps against
+60 at one flop on a core tree leaf that also clocks an SRAM), which the
+stock branch fails too (62.0 ps at the same pin) and which stands in
+`signoff/pending`. Its figures are in `runs/signoff.csv`, written by that
+run with `--record`.
 
 | bar (vector unit) | state | figure | from |
 |---|---|---|---|
 | chains within MAXBITS, balanced where capacity allows, ORDERED intact | met, tool and stock specification branches | tool: 16 chains, p0 8 x 473 bits (MAXBITS 520), p1 4 x 445 (MAXBITS 445, binding), 2 x 484 and 2 x 483 (MAXBITS 500); stock specification: the stock stitcher's 20 chains; chain checker PASS on both | release run |
-| every chain shifts in simulation of the final netlist | met, both | 976 shift cycles on 68,239 cells (tool), 1,044 on 68,267 (stock specification), resets released and 65 held input bits toggled | release run |
+| every chain shifts in simulation of the final netlist | met, both | 976 shift cycles on 68,219 cells (tool), 1,044 on 68,250 (stock specification) | release run |
 | functional logic unchanged | met, both | `signoff` equiv, 6 of 6 | release run |
-| zero shift-mode hold violations at the fast corner, register and output | met on the stock specification branch; missed on the tool branch | stock specification after its repair: +4.3 ps register, +13.6 ps output, every corner met; tool unrepaired: -11.0 ps at `scan_in[17]`'s first SI, -64.7 ps at 3 of 16 scan outputs | release run |
+| zero shift-mode hold violations at the fast corner, register and output | met, both | tool after its repair: +4.4 ps register, +3.2 ps output; stock specification: +5.3 and +8.9 ps | release run |
 | a lockup latch on every hop that needs one, none elsewhere | met | 8 latches on the 8 hops between clock source points (tool), chain checker PASS | release run |
-| routed scan length at least 10% below the stock stitcher | met | same start and chains, after the repair: 13,265.3 um against 19,392.3 um, 31.6% below; tool branch's own chains 13,228.4 um (unrepaired) | release run |
-| functional setup, hold and DRC no worse than the stock branch | setup and DRC met; hold missed by 1.6 ps | setup at the slow corner met in both (tool 0 ps at lockup latch D pins, stock +12.8 ps); hold at the fast corner tool -1.6 ps at one scan-input hop against stock +5.8 ps; 0 router violations in every branch | release run (`make bars`) |
-| added cell area within 2% | met | -0.06% | release run |
+| routed scan length at least 10% below the stock stitcher | met | same start and chains, after the repair: 13,274.6 um against 19,403.6 um, 31.6% below; tool branch's own chains 13,221.8 um (31.9% below) | release run |
+| functional setup, hold and DRC no worse than the stock branch | met | setup at the slow corner met in both (tool 0 ps at lockup latch D pins, stock +22.0 ps); hold at the fast corner tool +8.3 ps against stock +3.9 ps; 0 router violations in every branch | release run (`make bars`) |
+| added cell area within 2% | met | -0.05% | release run |
 | dont-touch flops and SRAM boundary registers keep place, orientation and master | met | 0 of 515 changed in every branch | release run |
 | legal placement | met | `signoff` placement, both branches | release run |
-| one pass under 15 minutes on the vector unit | met | stitch 49 s, restitch 37 s; hold repair 281 s without its route (1,064 s routing, 12 threads) | release run |
-
-The whole `signoff run` on the tool branch's final database ends `SIGNOFF
-OPEN`: 25 checks pass, DRC, LVS, gate simulation and the recorded figures
-among them, and `slack` (the shift-mode and functional hold above) and
-`clocks` (the divider's clock pin slew, below) are open under their rows in
-`signoff/pending`. Its figures are in `runs/signoff.csv`, written by an
-earlier whole run with `--record`.
+| one pass under 15 minutes on the vector unit | met | stitch 39 s, restitch 34 s; hold repair about 3 minutes without its route (534 s routing, 12 threads) | release run |
 
 ### Other figures
 
@@ -102,10 +95,11 @@ and 1750 ps and their branches stay in `runs/` (Vector unit flow, Clock
 period and Floorplan). The reduced block's figures come from CI.
 
 The stock branch, the baseline of every bar, ends at 65% utilization after
-fill, meets functional setup (+12.8 ps) and hold at sign-off and routes with
-no violation. Its sign-off fails `slack` (shift-mode output hold, which
-owners pad by hand), `clocks` (the divider's clock pin slew, below) and
-`electrical` (one SI pin at 0.3385 ns against 0.32 at the slow corner).
+fill, meets functional setup (+22.0 ps) and hold (+3.9 ps) at sign-off and
+routes with no violation (release run). Its sign-off fails `slack`
+(shift-mode output hold at two scan outputs, -32.2 ps, which owners pad by
+hand), `clocks` (one leaf flop's clock slew, below) and `electrical` (one
+SI pin at 0.328 ns against 0.32 at the slow corner).
 
 CI (`.ci/run` on a clean clone with an empty HOME) passed at commit
 `fb00c2b` in 18.3 minutes on a machine shared with a full-size run: test
@@ -120,37 +114,12 @@ probes or reading.
 
 Parts not built yet and bars missed:
 
-- *open* On the release run the tool branch's shift-hold repair stopped in
-  its ECO detailed route with `[ERROR DRT-1231] Pin
-  lane\[2\].u_lane.acc_q\[163\]$_SDFFE_PN0P_/SE does not have access
-  point`, in the 0th iteration, more than 50 um from the nearest edit,
-  after that session's pin access had reported no pin without an access
-  point. Two more tries stopped at the same pin: with the fill taken out
-  for the route (commits `d3d3cf0`, `b2611da`), and with the clock nets'
-  non-default rules taken off as well (`0e0b575`), where the session found
-  no violation at all before it stopped. So neither the fill nor the
-  violations that make the router reroute are the cause, and the router
-  appears to route that SE pin again for reasons of its own; the flow's
-  detailed route had routed it. The stock specification branch's repair in
-  the same run, and every tiny-block run, finished. A local ECO router, or
-  a route that leaves the flow's nets fixed, would avoid the whole-die
-  session in which this happens; neither is in OpenROAD 26Q2 as far as we
-  found.
 - *open* Reuse of a previous order after a netlist drop (`restitch
   --previous`) is not built and stops with `E_UNSUPPORTED` (design review 4).
 - *open* The load-store unit is not written.
-- *open* The zero shift-hold bar is met on the repaired stock
-  specification branch and missed on the tool branch, whose repair stopped
-  (above): 3 of its 16 chains end on a half-rate register clocked on the
-  falling edge, whose output hold at the scan outputs misses by up to
-  64.7 ps at the fast corner, and the buffered `scan_in[17]` misses
-  register hold at its first SI by 11.0 ps. In shift mode such a register
-  sees the shift clock inverted, launches on the edge at which the tester
-  samples, and is clocked ahead of the mean arrival that the scan outputs
-  are timed from. The scan-input hop also misses functional hold at the
-  fast corner by 1.6 ps on the unrepaired tool branch, which the flow's
-  hold repair does not see, because the functional SDC times the scan
-  ports on `clk`; on the 1810 ps run the same hop had +5.9 ps.
+- *open* `clocks` slew at the typical corner is over the limit at one flop
+  of the tool branch (65.3 ps against 60), as on the stock branch (below);
+  it stands in `signoff/pending`.
 
 Tool:
 
@@ -198,6 +167,14 @@ Tool:
 - An element whose clock edge the timer does not resolve (reached by a clock
   that is neither the shift clock nor a gate clock, or by both edges) stops
   the pass with `E_UNSUPPORTED`.
+- In the first release run the tool branch's ECO route stopped three times
+  with `[ERROR DRT-1231] Pin lane\[2\].u_lane.acc_q\[163\]$_SDFFE_PN0P_/SE
+  does not have access point`, on a net that no edit touched, with the fill
+  out and the clock nets' rules off. The cause inside the router was not
+  found. The pass now routes such a pin's net afresh and tries the round
+  again, which routed that database clean on its second try; the second
+  release run's route did not stop at all, so the retry has run at full
+  size only on that one database.
 - `repair-hold` routes its changed nets with a fresh detailed-route session
   over the whole die, stopped after its third iteration because the next
   one rips up routed nets. That session reports spacing violations of its
@@ -337,19 +314,18 @@ Test blocks and tests:
   check from the held functional inputs to the scan flops' D pins. The
   shift test toggles those inputs on every shift cycle, but the list of
   toggled inputs in the block's Makefile is copied from the SDC by hand.
-- The divider `div2_q`'s clock pin slew is 67 to 69 ps at the typical
-  corner against `signoff`'s 60 in every branch at 1810 ps, so `clocks`
-  fails. The tree hook (`post_cts.tcl`) connects the divider's clock pin to
-  the core clock mux's output net `clk_core`, which the mux cell itself
-  (`AO22x1`) drives, with the first balance buffer as its only other load
-  (read from the 1810 ps tool branch's final database). A clock buffer of
-  the divider's own on that net would sharpen the edge; it changes the
-  tree, so it waits for the next start.
-- The stock specification branch has 45 slew misses of up to 0.352 ns
-  against 0.32 at the slow corner (31 at the 1810 ps run), on two cells' C
-  pins and a scan-out port buffer's input, and the stock branch one at an
-  SI pin (0.3385 ns), which the flow's repair left. They were not looked
-  into.
+- `clocks` fails on one pin in the tool and stock branches: the core
+  register tree's leaf `clknet_leaf_156_clk_core_regs` drives lane 5's SRAM
+  clock pin as well as flops, and `ram_ce_q` at its far end sees 65.3 ps
+  (tool) and 62.0 ps (stock) at the typical corner against 60 (release
+  run). The tree builder sized that leaf, and the flow has no repair of the
+  tree after it. The divider's own clock pin, 67 to 69 ps before the tree
+  hook swapped the core clock mux for AO22x2, is now within the limit.
+- The stock specification branch has 44 slew misses of up to 0.350 ns
+  against 0.32 at the slow corner (45 in the first release run), on two
+  cells' C pins and a scan-out port buffer's input, and the stock branch
+  one at an SI pin (0.328 ns), which the flow's repair left. They were not
+  looked into.
 - `make full` ran the three branches under `make -j 3`, and the job server
   reached ORFS's make, which then ran a stage's `do-` targets side by side.
   Commit `c5d999d` fixes it; the stock branch's fill and final stage at
