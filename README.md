@@ -71,7 +71,8 @@ one item of `clocks`, the clock slew at the typical corner (65.3 ps against
 60 at one flop on a core tree leaf that also clocks an SRAM), which the
 stock branch fails too (62.0 ps at the same pin) and which stands in
 `signoff/pending`. Its figures are in `runs/signoff.csv`, written by that
-run with `--record`.
+run with `--record`; a second whole run compared them (`record` 15 of 15)
+and ended `SIGNOFF OPEN` with 26 checks passed.
 
 | bar (vector unit) | state | figure | from |
 |---|---|---|---|
