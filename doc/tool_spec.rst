@@ -714,7 +714,8 @@ option                 default  meaning
                                 the ECO route and extraction (ORFS's routing-layer
                                 variables are taken from the database where unset)
 ``--threads``          3        threads of the routers and of extraction
-``--route-iterations`` 2        last iteration of the ECO detailed route
+``--route-iterations`` 16       last iteration of the ECO detailed route (the router
+                                stops earlier once it has no marker left)
 ``--signoff-fast``     none     sign-off's timing facts (``sta.tsv``) at the fast
                                 corner
 ``--signoff-slow``     none     the same at the slow corner
@@ -797,8 +798,16 @@ SE pin beside a decap cell (DRT-1231) on the full-size tool branch. The fill
 goes before the edits because the placer keeps the cells that it read at its
 first call, and would take fill removed later as still there. Those nets lose their detailed
 wires, and the detailed router, which keeps routed nets through its first
-iterations, routes them. It stops after its third iteration (0 to
-``--route-iterations``), because the next one rips up routed nets. A fresh
+three iterations (0 to 2), routes them. The router stops as soon as it has
+no marker left, so a clean ECO route ends there and no other net changes.
+A route that still has markers goes on into the router's repair iterations,
+up to ``--route-iterations`` (16, the flow's own cap). Those rip up the nets
+of each marker, another net among them where a marker joins it to one of the
+pass's, and price fixed shapes such as the power grid above wires, which the
+first three do not: with the route stopped after its third iteration, as it
+was before, a scan enable net routed afresh after DRT-1231 (below) kept two
+shorts to VDD on M3 on the netlist drop's full-size stock specification
+branch, and the pass failed. A fresh
 detailed-routing session reports spacing violations of its own on every
 clock net that has a non-default rule (36 to 59 on the tiny block, 193 on
 the full-size stock specification branch, with or without an edit), and
@@ -808,9 +817,12 @@ route stops early, it can leave Recheck markers, which ask a later iteration
 to check an area again and are no violation in themselves (six on the net of
 a rerouted SE pin at full size). Their boxes, grown by 1 um and joined where
 they overlap, are checked by the router's checker (``drt::check_drc``), whose
-markers count in their place. The report counts the violations on edited
-nets and cells apart from the others, and counts every net outside the edit
-whose wiring changed. Both must be zero.
+markers count in their place. The report names every net outside the edit
+whose wiring changed, and counts the violations on edited or rerouted nets
+and added cells apart from the others. That count must be zero. A rerouted
+net is no failure of the pass by itself: its delay is in the pass's own
+timing of the next round, and sign-off judges the functional timing and the
+routing of the final database.
 
 The router can still stop in its first iteration with DRT-1231 on a pin of a
 net that no edit touched (a scan flop's SE pin on the full-size tool branch,
@@ -873,8 +885,9 @@ the delay cells' places of ``repaired.odb``. Routing is not part of it.
 ``report.txt`` gives the cells added, for each round the worst scan hold
 slack and the count under the margin and under zero, the worst setup slack,
 the setup misses and hold misses that the pass created, the detailed
-router's violations (all, and those on edited nets and cells) and the other
-nets it rerouted, every endpoint under the margin with its slack
+router's violations (all, and those on edited or rerouted nets and added
+cells), the router's iterations and the other nets it rerouted, by name,
+every endpoint under the margin with its slack
 before and after, its string and the reason it is left, the comparison with
 sign-off, and the time of each step.
 
@@ -889,8 +902,8 @@ reason           meaning
 ================ ==============================================================
 
 Exit status is 0 when every scan endpoint meets the margin after the last
-round and the pass created no setup or hold miss, no violation on an edited
-net or cell and no reroute of another net. Otherwise it is 1, and the
+round and the pass created no setup or hold miss and no violation on an
+edited or rerouted net or an added cell. Otherwise it is 1, and the
 database, list and report are still written. Errors give status 2, write nothing and leave the input database as
 it was. Besides ``E_INPUT``, ``E_SPEC``, ``E_TOOL`` and ``E_REPLAY``:
 

@@ -20,14 +20,20 @@ ROUNDS = 3
 MAX_CELLS = 6
 DERATE = 0.05
 CELL_PREFIX = "hodden_hold_"
-# The detailed router leaves routed nets alone up to its third iteration,
-# so the ECO route stops there.
-ROUTE_ITERATIONS = 2
+# The detailed router keeps routed nets through its first three iterations
+# (0 to 2) and stops as soon as it has no marker left, so a clean ECO route
+# ends there. One that still has markers goes on into the router's repair
+# iterations, which rip up the nets of each marker and price the fixed
+# shapes (the power grid) above wires: in the first three a net routed
+# afresh after DRT-1231 kept two shorts to VDD on M3 (the netlist drop's
+# stock specification branch). 16 is the flow's own cap.
+ROUTE_ITERATIONS = 16
 ECO_TIMEOUT_S = 4 * 3600                        # detailed routing visits the whole die
 # A pin that loses its access point in the ECO route (DRT-1231) has its net
 # routed afresh in a new try of the round, at most this many times a round.
 ACCESS_RETRIES = 3
 ACCESS_ERROR = re.compile(r"^\[ERROR DRT-1231\] Pin (\S+) does not have access point", re.M)
+ROUTER_ITERATION = re.compile(r"^\[INFO DRT-0195\] Start (\d+)(?:st|nd|rd|th) .*iteration", re.M)
 WINDOW_HALF_WIDTH_UM = 1.5
 # Replay refills each window with the placer's own filler command, which does
 # not see the fillers that an earlier window's refill added in the same
@@ -673,8 +679,12 @@ def repair_hold_pass(args) -> int:
             drc = re.findall(r"^hodden repair-hold: (\d+) routing violations after the ECO route, (\d+) on", text, re.M)
             others = re.findall(r"^hodden repair-hold: (\d+) other nets rerouted", text, re.M)
             recheck = re.findall(r"^hodden repair-hold: (\d+) Recheck markers in (\d+) areas", text, re.M)
+            names = re.findall(r"^hodden repair-hold: other net rerouted (\S+)$", text, re.M)
+            iterations = [int(value) for value in ROUTER_ITERATION.findall(text)]
             if drc and others:
-                violations[number] = {"all": int(drc[0][0]), "edited": int(drc[0][1]), "rerouted": int(others[0])}
+                violations[number] = {"all": int(drc[0][0]), "edited": int(drc[0][1]), "rerouted": int(others[0]),
+                                      "rerouted_nets": names,
+                                      "router_iterations": max(iterations) + 1 if iterations else 0}
                 if recheck:
                     violations[number]["recheck_markers"] = int(recheck[0][0])
             if routing:
@@ -766,10 +776,10 @@ def repair_hold_pass(args) -> int:
     scan_left = [item for item in left if item.kind != "not_scan"]
     added = sum(len(repair.names) for repair in merged)
     harm = (len(data["created_setup_misses"]) + len(data["created_hold_misses"])
-            + sum(counts["edited"] + counts["rerouted"] for counts in violations.values()))
+            + sum(counts["edited"] for counts in violations.values()))
     print(f"hodden repair-hold: {len(merged)} endpoints repaired with {added} cells in {len(rounds)} rounds, "
-          f"{len(scan_left)} scan endpoints under the {margin:g} ps margin, {harm} misses, violations or "
-          f"reroutes created, {seconds:.0f} s, written to {out}")
+          f"{len(scan_left)} scan endpoints under the {margin:g} ps margin, {harm} misses or "
+          f"violations created, {seconds:.0f} s, written to {out}")
     return 1 if scan_left or harm else 0
 
 
@@ -889,7 +899,9 @@ def _report_text(data: dict) -> str:
     lines.append("")
     for number, counts in data.get("routing", {}).items():
         lines.append(f"ECO route of round {number}: {counts['all']} routing violations, {counts['edited']} of them "
-                     f"on edited nets or cells; {counts['rerouted']} other nets rerouted"
+                     f"on edited or rerouted nets or cells; {counts.get('router_iterations', 0)} router iterations; "
+                     f"{counts['rerouted']} other nets rerouted"
+                     + (f" ({', '.join(counts['rerouted_nets'])})" if counts.get("rerouted_nets") else "")
                      + (f"; {counts['recheck_markers']} Recheck markers checked again"
                         if counts.get("recheck_markers") else ""))
     if data.get("access_pins"):

@@ -346,20 +346,8 @@ if {$changes ne ""} {
     refuse E_PLACEMENT "check_placement failed after the fill was put back: $message"
   }
 
-  # A fresh detailed-routing session finds violations of its own on nets
-  # that the flow routed (on clock nets with a non-default rule above all),
-  # so the violations are split by whether they touch an edited net or cell.
-  set violations [llength $markers]
-  set own 0
-  foreach marker $markers {
-    foreach source [lindex $marker 1] {
-      set name [string range $source [expr {[string first : $source] + 1}] end]
-      if {[dict exists $touched $name] || [string match $cell_prefix* $name]} {
-        incr own
-        break
-      }
-    }
-  }
+  # The router's repair iterations (from the fourth) rip up the nets of each
+  # marker, so a net outside the edit can be rerouted; each is named.
   set rerouted {}
   dict for {name count} $shapes {
     set net [$block findNet $name]
@@ -367,8 +355,31 @@ if {$changes ne ""} {
       lappend rerouted $name
     }
   }
+  set moved [dict create]
+  foreach name $rerouted {
+    dict set moved $name 1
+  }
+
+  # A fresh detailed-routing session finds violations of its own on nets
+  # that the flow routed (on clock nets with a non-default rule above all),
+  # so the violations are split by whether they touch an edited or rerouted
+  # net or an added cell.
+  set violations [llength $markers]
+  set own 0
+  foreach marker $markers {
+    foreach source [lindex $marker 1] {
+      set name [string range $source [expr {[string first : $source] + 1}] end]
+      if {[dict exists $touched $name] || [dict exists $moved $name] || [string match $cell_prefix* $name]} {
+        incr own
+        break
+      }
+    }
+  }
   puts "hodden repair-hold: $violations routing violations after the ECO route, $own on edited nets or cells"
   puts "hodden repair-hold: [llength $rerouted] other nets rerouted[expr {[llength $rerouted] ? " (first [lindex $rerouted 0])" : ""}]"
+  foreach name $rerouted {
+    puts "hodden repair-hold: other net rerouted $name"
+  }
   set unrouted [unrouted_nets $block]
   if {[llength $unrouted]} {
     refuse E_TOOL "detailed routing left [llength $unrouted] nets unrouted (first [lindex $unrouted 0])"

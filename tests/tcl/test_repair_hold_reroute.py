@@ -6,6 +6,7 @@ from pathlib import Path
 import pytest
 
 from conftest import LIBERTY, TCL, openroad, query, require
+from hodden.repair_hold import ROUTE_ITERATIONS
 
 PLATFORM = Path(os.environ.get("FLOW_HOME", "/nonexistent")) / "platforms" / "asap7"
 SCRIPT = TCL / "repair_hold_eco.tcl"
@@ -108,7 +109,7 @@ def eco(database, changes, directory, pins=None):
         "HODDEN_CHANGES": str(changes),
         "HODDEN_OUT_DB": str(target),
         "HODDEN_THREADS": "3",
-        "HODDEN_ROUTE_ITERATIONS": "2",
+        "HODDEN_ROUTE_ITERATIONS": str(ROUTE_ITERATIONS),
         "HODDEN_CELL_PREFIX": CELL_PREFIX,
         "HODDEN_PLATFORM_TCL": " ".join(str(require(PLATFORM / name, "ORFS asap7 platform"))
                                         for name in ("setRC.tcl", "fastroute.tcl")),

@@ -83,8 +83,8 @@ step before check "$ROUTED"
 step repair repair "$ROUTED" "$WORK/repair" || fail "repair-hold did not meet the margin; see $WORK/repair/report.txt"
 step after check "$WORK/repair/repaired.odb" || fail "shift-hold misses remain after the repair"
 grep -q "^Setup misses created at the slow corner: 0$" "$WORK/repair/report.txt" || fail "the repair created setup misses"
-grep -q "0 of them on edited nets or cells; 0 other nets rerouted" "$WORK/repair/report.txt" \
-  || fail "the ECO route left violations on the edited nets or rerouted other nets"
+grep -Eq "0 of them on edited or rerouted nets or cells; [0-9]+ router iterations; 0 other nets rerouted" \
+  "$WORK/repair/report.txt" || fail "the ECO route left violations on the edited nets or rerouted other nets"
 
 # REPLAY
 # The change list, replayed on the routed block, gives the repaired netlist
