@@ -474,7 +474,9 @@ be hashed or a role is given twice.
 ======================================= ======================== ======================
 result                                  stamp                    roles
 ======================================= ======================== ======================
-chain checker                           ``DIR/inputs.json``      database
+chain checker                           ``DIR/inputs.json``      database, test_sdc,
+                                                                 spec, scandef, and
+                                                                 func_sdc when given
 shift test                              ``DIR/inputs.json``      netlist
 routed scan length                      ``DIR/inputs.json``      database
 frozen cells                            ``DIR/inputs.json``      start, database

@@ -34,7 +34,8 @@ def test_hand_stitched_block_passes():
     assert output.rstrip().endswith("CHAINCHECK PASS"), output
     assert "3 between clock source points, 3 latches judged" in output, output
     assert "synchronizer first stages not checked: no functional SDC" in output, output
-    assert_stamped(WORK / "chaincheck_good", database=database())
+    assert_stamped(WORK / "chaincheck_good", database=database(), test_sdc=CASE / "test_mode.sdc",
+                   spec=CASE / "scan.toml", scandef=CASE / "scan.def")
 
 
 def test_database_changed_while_read_is_not_a_pass():
@@ -338,6 +339,8 @@ def test_block_clock_gives_no_first_stage():
     assert status == 0 and output.rstrip().endswith("CHAINCHECK PASS"), output
     assert "0 synchronizer first stages among 8 scan flops, 0 undecided, functional master " \
            "clocks clk" in output, output
+    assert_stamped(WORK / "chaincheck_func_block", database=database(), test_sdc=CASE / "test_mode.sdc",
+                   spec=CASE / "scan.toml", scandef=CASE / "scan.def", func_sdc=functional_sdc("block"))
 
 
 def test_chain_ending_on_a_first_stage():

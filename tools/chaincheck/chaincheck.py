@@ -981,7 +981,11 @@ def main(argv=None):
         for stale in ("netlist.tsv", "timing.tsv", "report.txt", "inputs.json", "functional.tsv",
                       "functional_written.sdc", "first_stages.tsv"):
             (out / stale).unlink(missing_ok=True)
-        read = stamp.take([("database", args.db)])
+        # Every file that decides the verdict is stamped, so that make bars
+        # refuses the result once one of them has changed.
+        read = stamp.take([("database", args.db), ("test_sdc", args.sdc), ("spec", args.spec),
+                           ("scandef", args.scandef)]
+                          + ([("func_sdc", args.func_sdc)] if args.func_sdc is not None else []))
         spec = load_spec(args.spec)
         runs = load_scandef(args.scandef)
         classes = liberty.classify_all(liberty.read(args.liberty), args.scan_in_pin,

@@ -391,8 +391,7 @@ Judging tools:
   ignores case analysis and disabled arcs on data paths, so a cone that
   exists only under a held value can be flagged (a false failure, never a
   missed first stage). A register on several master clocks counts as
-  foreign when any of them differs from the capturing flop's. Its stamp
-  records the database it read, not the functional SDC.
+  foreign when any of them differs from the capturing flop's.
 - The stock stitcher writes no SCANDEF, so its chains are read from
   `report_dft_plan -verbose`, whose text may change between OpenROAD
   versions. It also finds no scan cell in the kit's Liberty, so the stock
