@@ -94,6 +94,28 @@ PASS  record       15 of 15 items passed, 0 s
 SIGNOFF PASS load_store_unit-tool: 26 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, goals, faults
 ```
 
+## Run again at `fedbe91`
+
+`make full-load_store_unit` of commit `fedbe91` (hold repair's ECO route
+allowed into the router's repair iterations) from another fresh clone into
+another empty build folder, started at 08:21:45 and ended at 09:06:13 (44
+minutes, beside the vector unit's drop run). The start matched the record,
+and the three branches' `6_final.odb` and `6_final.v` came out byte for
+byte as in the run above (sha256 `dcc002ba...`, `ecce3b50...` and
+`80d924d6...` for stock, tool and stock specification). Each hold repair
+again found no scan endpoint under its margin and added no cell (34 and 36
+s). `make bars` printed the same lines as above and ended `BARS MET`, with
+`full: branches status 0, judging status 0`; the picture is the same file.
+
+The whole `signoff run signoff/load_store_unit.toml -D branch=tool` on that
+run's tool branch, without `--record`, compared the recorded figures and
+passed:
+
+```
+PASS  record       15 of 15 items passed, 0 s
+SIGNOFF PASS load_store_unit-tool: 26 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, goals, faults
+```
+
 ## Not done or not checked
 
 - The stock branch's and the stock specification branch's whole sign-off
