@@ -100,13 +100,18 @@ and ended `SIGNOFF OPEN` with 26 checks passed.
 
 ### Release 2.0
 
-Release 2.0 is two full-size runs on this machine, each from a fresh clone
-into an empty build folder: the load-store unit
-(`runs/2026-12-24-load-store-unit-release-2.0.md`, `make
-full-load_store_unit` of commit `861380a`, judged again at `363c8f4` with
-every stage up to date by its content stamps) and the vector unit's netlist
-drop (`runs/2026-12-24-vector-unit-drop-release-2.0.md`, `make -C
-tests/cases/vector_unit drop` of commit `80346a2`, judged at `c1b9d90`).
+Release 2.0 is two full-size runs of commit `fedbe91` on this machine,
+each from a fresh clone into an empty build folder: the load-store unit
+(`make full-load_store_unit`, `runs/2026-12-24-load-store-unit-release-2.0.md`,
+section Run again at `fedbe91`) and the vector unit's netlist drop (`make -C
+tests/cases/vector_unit drop`, `runs/2026-12-24-vector-unit-drop-release-2.0-rerun.md`;
+started at `41da6c2` and restarted 21 minutes in at `fedbe91`, which changed
+only a stage not yet reached). The load-store unit's three final databases
+came out byte for byte as in its first release run (`861380a`, judged at
+`363c8f4`). The drop's first release run (`80346a2`,
+`runs/2026-12-24-vector-unit-drop-release-2.0.md`) stays as history: it
+missed max slew, and its stock specification branch's hold repair left
+routing violations.
 
 #### Load-store unit
 
@@ -139,35 +144,41 @@ branch missed output setup at sign-off by 22.0 ps
 
 #### Vector unit after the netlist drop
 
-`make bars` ends `BARS MISSED` on max slew alone, and `make drop` exits 2.
-Every other bar is met. Revision 1's start and the drop's start came out
-byte for byte as recorded, and the reuse figures as in the drop's first
-run. The whole `signoff run` on the tool
-branch fails `electrical` (that same slew) with 25 checks passed, DRC,
-LVS, gate simulation, slack, crossings and clocks among them.
+`make bars` ends `BARS MET`: every bar is met. `make drop` exited 2,
+because the stock branch's sign-off failed `slack` on a shift-mode register
+hold miss (-1.7 ps at the fast corner) that was not in `signoff/pending`;
+the stock branch has no hold repair, and the row was added after the run,
+whose judging was not run again. Revision 1's start and the drop's start
+came out byte for byte as recorded, and the reuse figures as in the drop's
+earlier runs. The hodden branches' sign-off (`--only timing,layout,logic`)
+passes its 19 checks on both. The whole `signoff run` on the tool branch's
+final database ends `SIGNOFF PASS` with 26 checks passed (DRC, LVS, gate
+simulation, slack, electrical, crossings and clocks among them), its
+figures written to `runs/signoff.csv` with `--record`.
 
 | bar (vector unit after the drop) | state | figure |
 |---|---|---|
-| chains within MAXBITS, balanced, ORDERED intact | met | tool 16 chains, 7 latches; stock specification the stock stitcher's 20 chains; chain checker PASS on both |
-| every chain shifts in simulation of the final netlist | met | 956 shift cycles on 67,596 cells (tool), 1,048 on 67,657 (stock specification) |
+| chains within MAXBITS, balanced, ORDERED intact | met | tool 16 chains; stock specification the stock stitcher's 20 chains; chain checker PASS on both |
+| every chain shifts in simulation of the final netlist | met | 956 shift cycles on 67,574 cells (tool), 1,048 on 67,671 (stock specification) |
 | functional logic unchanged | met | `signoff` equiv, 6 of 6, both |
-| zero shift-mode hold violations at the fast corner | met | tool +3.1 ps register, +8.4 ps output after its repair; stock specification +10.1 and +4.7 ps |
+| zero shift-mode hold violations at the fast corner | met | tool +5.5 ps register, +9.8 ps output after its repair; stock specification +2.3 and +8.7 ps |
 | a lockup latch on every hop that needs one, none elsewhere | met | chain checker PASS |
-| no chain ends on a synchronizer first stage | met | the drop's one first stage (`revision_2.half_reset_meta_q`) found and not at a chain's end; `signoff` crossings PASS |
-| routed scan length at least 10% below the stock stitcher | met | same start and chains: 15,148.9 um against 19,000.1 um, 20.3% below; tool branch's own chains 15,323.0 um (19.4% below) |
-| functional setup, hold and DRC no worse than the stock branch | met | setup at the slow corner tool +12.5 ps without borrowing, 0 ps at latch D pins (stock +13.6 ps); hold at the fast corner +2.2 ps (stock +3.0 ps); 0 router violations (tool and stock) |
-| max slew and capacitance no worse than the stock branch | **missed** | 3 pins over 0.32 ns on the tool branch (0.328 ns) and 3 on the stock specification branch (0.334 ns), all on the half-rate clock mux's output net, where the stock branch reads 0.308 ns; capacitance met |
-| added cell area within 2% | met | +0.09% |
+| no chain ends on a synchronizer first stage | met | the drop's one first stage (`revision_2.half_reset_meta_q`) not at a chain's end; `signoff` crossings PASS |
+| routed scan length at least 10% below the stock stitcher | met | same start and chains: 15,143.4 um against 19,004.5 um, 20.3% below; tool branch's own chains 15,338.8 um (19.3% below) |
+| functional setup, hold and DRC no worse than the stock branch | met | setup at the slow corner without borrowing tool +17.7 ps, stock specification +15.6 ps (stock +10.4 ps); hold at the fast corner +3.2 ps (stock +3.6 ps); 0 router violations |
+| max slew and capacitance no worse than the stock branch | met | no pin over the limit in any branch; worst 0.252 ns tool, 0.257 ns stock specification, 0.268 ns stock |
+| added cell area within 2% | met | +0.11% |
 | dont-touch flops and SRAM boundary registers keep place, orientation and master | met | 0 of 516 changed in every branch |
 | legal placement | met | `signoff` placement, both hodden branches |
-| one pass under 15 minutes | met on the tool branch | stitch 53 s, restitch 50 s, hold repair 704 s; the stock specification branch's hold repair took 1,380 s (below) |
+| one pass under 15 minutes | met | stitch 38 s, restitch 39 s; hold repair 868 s (tool) and 595 s (stock specification), routing included |
 | reuse of the previous order | done | 64.3% (p0) and 56.8% (p1) of previous hops kept; every moved element reported with its reason; Manhattan scan at detailed placement 14,349.9 um against 12,724.4 um for a fresh stitch of the same start (12.8% more) |
 
-The stock specification branch's hold repair left 4 routing violations
-(two shorts to VDD) on a scan enable net that it routed afresh after the
-router's DRT-1231 stop, so that branch fails sign-off's `routing`. It does
-not enter a bar, since the DRC bar compares the tool branch with the stock
-branch, but it is a fault of `repair-hold` (known issues).
+The half-rate clock mux is now AOI22x1 (tree hook): its net, 0.328 and
+0.334 ns on the hodden branches of the `80346a2` run, reads 48.7 ps at the
+far tree buffer. Hold repair's ECO route may now go on into the router's
+repair iterations when its first three leave markers; on the `80346a2`
+run's stock specification input, where it had left 4 violations, it routed
+clean in 4 iterations with no other net rerouted.
 
 #### Parts of the second release
 
@@ -175,7 +186,7 @@ branch, but it is a fault of `repair-hold` (known issues).
 |---|---|---|---|
 | netlist drop (revision 2 of the vector unit) | written and tested | 385 of 7,498 scan flops changed: 191 removed, 6 added, 8 to the half-rate clock, 173 to the falling edge, 7 to the other partition; one ORDERED segment gains and one loses a member; a new synchronizer and a new dont-touch flop; smoke test 6 of 6 seeds on each revision | `drop_census.py`, commit `2a92fdc` |
 | drop start | frozen | seeded incremental placement on revision 1's die; 7,312 matched flops moved by a median of 2.09 um (95th percentile 5.82 um, largest 26.62 um); sha256 in `tests/cases/vector_unit/start_r2.sha256`, given again byte for byte by the release run | `runs/2026-12-23-vector-unit-drop-start.md` |
-| reuse of the previous order (`--previous`) | built, with specification tests of design review rows 4 and 16 to 19 and a tiny-block drop case in CI | on the drop's tool branch: 64.3% (p0) and 56.8% (p1) of previous hops kept, Manhattan scan at detailed placement 14,349.9 um against 12,724.4 um for a fresh stitch (12.8% more); stitch 53 s, restitch 50 s | drop release run |
+| reuse of the previous order (`--previous`) | built, with specification tests of design review rows 4 and 16 to 19 and a tiny-block drop case in CI | on the drop's tool branch: 64.3% (p0) and 56.8% (p1) of previous hops kept, Manhattan scan at detailed placement 14,349.9 um against 12,724.4 um for a fresh stitch (12.8% more); stitch 38 s, restitch 39 s | drop release run |
 | load-store unit: specification, models, RTL, bench | written and tested | 2,445 flops, 16,725 cells after synthesis (estimate about 25,000); `make model` passes both Murphi models (five planted bugs caught); smoke test 6 of 6 seeds with each reset alone, mid-traffic and a first-cycle access, and the power run at the signed-off bus period | `doc/load_store_unit.rst` |
 | load-store unit: flow and start | frozen | core clock 1240 ps, bus clock 2000 ps, 58% core utilization, 4 + 4 chains of MAXBITS 380; sha256 in `tests/cases/load_store_unit/start.sha256` | commit `861380a` |
 | judging: stamps, stale outputs refused | done | every judging output records the sha256 of what it read, and `make bars` refuses an output of another database | `tests/tools` |
@@ -209,11 +220,11 @@ hand), `clocks` (one leaf flop's clock slew, below) and `electrical` (one
 SI pin at 0.328 ns against 0.32 at the slow corner).
 
 CI (`.ci/run` on a clean clone with an empty HOME) passed at commit
-`5a40203` in 21.1 minutes, beside a tree-stage run of 6 threads for part of
-it: test 81 s, tiny-place 32 s, then tiny 471 s, tools 374 s and reduced
-399 s (both blocks) side by side, then faults 668 s (12 planted faults
-caught, 4 listed as equivalent). At `8266a8c`, run at the lowest priority
-beside a full-size detailed route, it took 29.3 minutes.
+`0c75d5d` in 21.6 minutes, at low priority beside the drop's full-size
+detailed routing: test 85 s, tiny-place 34 s, then tiny 480 s, tools 400 s
+and reduced 437 s (both blocks) side by side, then faults 683 s (12 planted
+faults caught, 4 listed as equivalent). Later commits change documents,
+run records and `signoff/pending` only.
 
 ## Known issues
 
@@ -223,27 +234,10 @@ probes or reading.
 
 Parts not built yet and bars missed:
 
-- *open* Max slew on the netlist drop (release run): both hodden branches
-  have 3 pins over the 0.32 ns limit at the slow corner (tool 0.328 ns,
-  stock specification 0.334 ns), all on `clk_half`, the net from the
-  half-rate clock mux `u_clkmux_half` (the RTL's AOI22xp5) to its two tree
-  buffers, one of them about 71 um away. The stock branch reads 0.308 ns
-  on the same net with its cells within 0.3 um, so the difference is the
-  route. The flow's repairs leave clock nets alone. Swapped in place on the
-  tool branch's final parasitics, AOI22x1 (RVT) gives 190 ps there, and the
-  tree hook now makes that swap, as it already gave the core clock mux
-  AO22x2. The tree stage alone was run with it on the drop's stock branch
-  (20 balance buffers against 24, the half-rate tree 63 ps ahead against
-  70, and 239 ps at the far buffer with placement parasitics against 420);
-  no branch has been routed with it. `make bars` misses on it in the
-  release run, the drop's tool branch fails sign-off's `electrical`, and
-  `make drop` exits 2.
-- *open* The drop's stock specification branch fails sign-off's `routing`:
-  its hold repair's ECO route stopped with DRT-1231, the pass routed the
-  named pin's scan enable net afresh, and the second try left 4 violations
-  on that net (two shorts to VDD on M3). The pass reported them and exited
-  1 after 1,380 s, over the 15 minutes of a pass, and the branch went on to
-  its final stage. It was not run again.
+- *open* `make drop` of `fedbe91` exited 2: the drop's stock branch failed
+  sign-off's `slack` on a shift-mode register hold miss (-1.7 ps at the
+  fast corner) that now stands in `signoff/pending`; the judging was not
+  run again with that row.
 - *open* The rebuilt release 1.0 commit's `signoff/pending` rows stand: max
   slew on its stock specification branch (one 117-load repair buffer net,
   0.350 ns) and the leaf clock slew at one flop (65.3 ps tool, 62.0 ps
@@ -327,11 +321,19 @@ Tool:
   out and the clock nets' rules off. The cause inside the router was not
   found. The pass now routes such a pin's net afresh and tries the round
   again. That routed the first release run's database clean on its second
-  try, but on the drop's stock specification branch the second try left 4
-  violations on the rerouted scan enable net (above).
+  try. On the drop's stock specification branch of the `80346a2` run the
+  second try left 4 violations (two shorts to VDD) on the rerouted scan
+  enable net, because the route stopped after the router's third
+  iteration, which prices the power grid like a wire. The route now goes
+  on into the router's repair iterations (up to 16) when markers remain,
+  and routed that input clean in 4 with no other net rerouted. Those
+  iterations may reroute another net that shares a marker with the pass's
+  own; the report names each, and counts violations on it as the pass's,
+  but a rerouted net alone does not fail the pass. That counting has not
+  been seen failing on a bad input: no run so far rerouted another net.
 - `repair-hold` routes its changed nets with a fresh detailed-route session
-  over the whole die, stopped after its third iteration because the next
-  one rips up routed nets. That session reports spacing violations of its
+  over the whole die, which stops as soon as it has no marker left
+  (usually within its first three iterations, which keep routed nets). That session reports spacing violations of its
   own on every clock net with a non-default rule (36 to 59 on the tiny
   block, 193 at full size), so the pass takes the rules off for the route
   and puts them back, and takes the fill out and puts it back over the
