@@ -14,9 +14,12 @@ results       = $(1)/results/asap7/$(DESIGN)
 # list is repeated here with the flops that have no scan twin.
 DONT_USE ?= *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*
 
-# A flat full-size block takes 15 to 19 GB in detailed routing, so branches
-# that share a work folder route one at a time, with more cores each.
+# A flat full-size block takes 15 to 23 GB in detailed routing or in the
+# shift-hold repair's route, so every full-size branch of every block and
+# revision takes one lock in the build folder for those stages, and routes
+# with more cores. Reduced blocks lock their own work folder only.
 DRT_CORES ?= 12
+FULL_LOCKS ?= $(REPO_DIR)/build/locks
 
 # The last repair of max slew is the one after global routing, and routing
 # then took one net of 117 loads from within the limit to 0.350 ns against
@@ -45,7 +48,7 @@ FULL_CORES    ?= 8
 REDUCED_CORES ?= 4
 # A netlist drop sets FULL_EXTRA (its revision's make arguments) and
 # SEED_FROM (the earlier start, which seeds an incremental global placement).
-FULL      = --work $(FULL_WORK) --cores $(FULL_CORES) $(FLOW_ARGS) $(FULL_EXTRA) \
+FULL      = --work $(FULL_WORK) --cores $(FULL_CORES) --lock-dir $(FULL_LOCKS) $(FLOW_ARGS) $(FULL_EXTRA) \
             $(if $(SEED_FROM),--seed-from $(SEED_FROM))
 REDUCED   = --work $(REDUCED_WORK) --cores $(REDUCED_CORES) $(addprefix --make-arg ,$(REDUCED_MAKE_ARGS)) $(FLOW_ARGS)
 FINAL     = $(call results,$(FULL_WORK))

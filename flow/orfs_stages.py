@@ -89,6 +89,7 @@ class Flow:
         self.stage_inputs = {}
         self.stage_make_arguments = {}
         self.serial_stages = set(args.serial_stage)
+        self.lock_dir = Path(args.lock_dir).resolve() if args.lock_dir else self.work / "locks"
         for entry in args.stage_make_arg:
             stage, _, argument = entry.partition(":")
             if stage not in BRANCH_STAGES or "=" not in argument:
@@ -165,11 +166,11 @@ class Flow:
         stamp.unlink(missing_ok=True)
         lock = None
         if name in self.serial_stages:
-            # one branch at a time in this work folder
-            (self.work / "locks").mkdir(parents=True, exist_ok=True)
+            # one branch at a time of every work folder that shares the lock folder
+            self.lock_dir.mkdir(parents=True, exist_ok=True)
             shared = LOCK_NAMES.get(name, name)
-            lock = open(self.work / "locks" / f"{shared}.lock", "w")
-            print(f"[{variant}] {name}: waiting for the other branches' {shared}", flush=True)
+            lock = open(self.lock_dir / f"{shared}.lock", "w")
+            print(f"[{variant}] {name}: waiting for {self.lock_dir / shared}.lock", flush=True)
             fcntl.flock(lock, fcntl.LOCK_EX)
         print(f"[{variant}] {name}: running", flush=True)
         begin = time.time()
@@ -330,6 +331,9 @@ def main(argv):
                         help="BRANCH_STAGE:VAR=VALUE, an ORFS argument of that branch stage alone")
     parser.add_argument("--serial-stage", action="append", default=[], choices=BRANCH_STAGES,
                         help="a branch stage that only one branch of the work folder runs at a time")
+    parser.add_argument("--lock-dir",
+                        help="folder of the serial stages' locks, shared by every work folder that names it "
+                             "(default WORK/locks)")
     parser.add_argument("--name", help="branch name, used as FLOW_VARIANT")
     parser.add_argument("--at-gp", help="shell command that edits the global placement database")
     parser.add_argument("--after-dp", help="shell command that edits the detailed placement database")
