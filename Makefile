@@ -1,7 +1,7 @@
 PYTHON ?= python3
-PYTEST  = $(PYTHON) -m pytest -q -p no:cacheprovider
+PYTEST  = $(PYTHON) -m pytest -q -p no:cacheprovider --durations=10
 
-.PHONY: ci test tiny-place tiny tools reduced faults full
+.PHONY: ci test tiny-place tiny tiny-tcl tiny-integration tools reduced faults full
 
 # Every test block whose Makefile includes flow/block.mk. REDUCED_BLOCKS and
 # FULL_BLOCKS pick some of them.
@@ -18,10 +18,9 @@ define each_block
 	done; exit $$status
 endef
 
-# Every target runs even when an earlier one fails, so that one CI run shows
-# every failure. tests/ci_schedule.sh runs the tiny block and the judging
-# tools beside the reduced blocks, and the planted faults, which read the
-# reduced start, last.
+# Every target runs even when another one fails, so that one CI run shows
+# every failure. tests/ci_schedule.sh runs them side by side, and the tiny
+# block's tests and the judging tools once the tiny block is placed.
 
 ci:
 	@tests/ci_schedule.sh
@@ -38,8 +37,12 @@ test:
 tiny-place:
 	$(MAKE) -C tests/cases/tiny place
 
-tiny:
+tiny: tiny-tcl tiny-integration
+
+tiny-tcl: tiny-place
 	$(MAKE) -C tests/cases/tiny tcl-test
+
+tiny-integration: tiny-place
 	$(PYTEST) --basetemp=build/test/integration tests/integration
 
 # JUDGING TOOLS

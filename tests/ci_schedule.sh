@@ -1,53 +1,60 @@
 #!/usr/bin/env bash
-# Runs the CI targets: test first, then the tiny block's placement, then the
-# rest of the tiny block, the judging tools and the reduced blocks side by
-# side, then the planted faults, which read both. Each target's output goes to
-# build/ci/TARGET.log and is printed once the target ends.
+# Runs the CI targets side by side and prints their logs in a fixed order
+# once every one has ended. Each target's output goes to build/ci/TARGET.log.
 set -u
 cd "$(dirname "$0")/.."
 LOGS=build/ci
 rm -rf "$LOGS"
 mkdir -p "$LOGS"
 
+# The processor time of a target counts every process under its make, so
+# it shows what the target costs apart from what runs beside it.
 run_target() {
-    local target=$1 begin status
+    local target=$1 begin status TIMEFORMAT="%U %S"
     begin=$(date +%s)
-    make --no-print-directory "$target" > "$LOGS/$target.log" 2>&1
+    { time make --no-print-directory "$target" > "$LOGS/$target.log" 2>&1; } 2> "$LOGS/$target.time"
     status=$?
-    echo "$status $(( $(date +%s) - begin ))" > "$LOGS/$target.status"
+    echo "$status $(( $(date +%s) - begin )) $(( begin - started ))" > "$LOGS/$target.status"
 }
 
 show_target() {
-    local target=$1 status seconds
-    read -r status seconds < "$LOGS/$target.status" || { status=1; seconds=0; }
+    local target=$1 status seconds offset user system
+    read -r status seconds offset < "$LOGS/$target.status" || { status=1; seconds=0; offset=0; }
+    read -r user system < "$LOGS/$target.time" || { user=0; system=0; }
     echo "===== $target"
     cat "$LOGS/$target.log"
-    echo "ci: $target took $seconds s, status $status"
+    echo "ci: $target took $seconds s from $offset s, processor $(awk -v user="$user" -v kernel="$system" 'BEGIN { printf "%.0f", user + kernel }') s, status $status"
     [ "$status" -eq 0 ] || failed="$failed $target"
 }
 
-failed=""
-run_target test
-show_target test
+started=$(date +%s)
 
-# The judging tools read only the tiny block's placement, so once that is
-# built they run beside the rest of the tiny block's flow and tests.
+# The unit tests, the reduced blocks and the planted faults need nothing
+# built first. The faults' checks on the reduced start wait until make
+# reduced has built it, or has ended and written its status file.
+run_target test &
+run_target reduced &
+FAULT_JOBS=${FAULT_JOBS:-8} FAULT_REDUCED_DONE=$PWD/$LOGS/reduced.status run_target faults &
+
+# The tiny block's Tcl tests, its integration tests and the judging tools
+# start from the tiny block's placement. The Tcl tests route the block in
+# build/tiny, and the integration tests route a stitched copy of their own.
 run_target tiny-place
-show_target tiny-place
-run_target tiny &
-tiny=$!
-run_target tools &
-tools=$!
-run_target reduced
-wait "$tiny" "$tools"
-for target in tiny tools reduced; do
+for target in tiny-tcl tiny-integration tools; do
+    if read -r status _ < "$LOGS/tiny-place.status" && [ "$status" -eq 0 ]; then
+        run_target "$target" &
+    else
+        echo "not run, since tiny-place failed" > "$LOGS/$target.log"
+        echo "1 0 $(( $(date +%s) - started ))" > "$LOGS/$target.status"
+    fi
+done
+wait
+
+failed=""
+for target in test tiny-place tiny-tcl tiny-integration tools reduced faults; do
     show_target "$target"
 done
-
-# The faults' copies are small, so more of them run at once than the
-# runner's default.
-FAULT_JOBS=${FAULT_JOBS:-8} run_target faults
-show_target faults
+echo "ci: every target ended after $(( $(date +%s) - started )) s"
 
 if [ -n "$failed" ]; then
     echo "ci: FAIL in$failed"

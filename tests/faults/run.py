@@ -2,11 +2,14 @@
 import argparse
 import csv
 import difflib
+import hashlib
+import json
 import os
 import shutil
 import signal
 import subprocess
 import sys
+import threading
 import time
 import xml.etree.ElementTree as ElementTree
 from concurrent.futures import ThreadPoolExecutor
@@ -39,6 +42,7 @@ class Step:
     judge: str
     product: str = ""                           # a build folder that a row may take from the baseline
     reads: tuple = ()                           # target files that the product depends on
+    reduced_start: bool = False                 # reads the reduced start of make reduced
 
 
 @dataclass
@@ -64,13 +68,47 @@ def pytest_step(folder):
 
 
 # The early sign-off reads the copy's SDC against the unmutated tree's
-# reduced start, which make reduced builds before the faults run.
+# reduced start, which make reduced builds.
 REDUCED_START = ROOT / "build/vector_unit_reduced/results/asap7/vector_unit/base/3_3_place_gp.odb"
+REDUCED_STAMP = ROOT / "build/vector_unit_reduced/stamps/base/place_gp.json"
+REDUCED_WAIT = 3600
+BEGUN = time.time()
 
 
 def early_step():
     return Step("early", ["signoff", "run", "signoff/vector_unit.toml", "-j", "4", "--early",
-                          str(REDUCED_START), "--out", "build/faults-early"], "signoff")
+                          str(REDUCED_START), "--out", "build/faults-early"], "signoff", reduced_start=True)
+
+
+# CI runs make reduced beside the faults and names in FAULT_REDUCED_DONE the
+# file that it writes once make reduced ends. A step on the reduced start then
+# waits for that file, or for a stamp of the start written since this run
+# began, since an older stamp may be of a start that make reduced rebuilds.
+def wait_for_reduced_start():
+    done = os.environ.get("FAULT_REDUCED_DONE")
+    if not done:
+        return ""
+    deadline = time.monotonic() + REDUCED_WAIT
+    while time.monotonic() < deadline:
+        if Path(done).exists():
+            return ""
+        try:
+            if REDUCED_STAMP.stat().st_mtime >= BEGUN:
+                record = json.loads(REDUCED_STAMP.read_text())
+                if record["outputs"].get(REDUCED_START.name) == file_hash(REDUCED_START):
+                    return ""
+        except (OSError, ValueError, KeyError):
+            pass
+        time.sleep(5)
+    return f"no reduced start within {REDUCED_WAIT} s, and no {done}"
+
+
+def file_hash(path):
+    digest = hashlib.sha256()
+    with open(path, "rb") as stream:
+        for block in iter(lambda: stream.read(1 << 20), b""):
+            digest.update(block)
+    return digest.hexdigest()
 
 
 CHECKS = {
@@ -138,7 +176,8 @@ def judge_signoff(code, log):
 JUDGES = {"pytest": judge_pytest, "smoke": judge_smoke, "flow": judge_flow, "signoff": judge_signoff}
 
 
-def run_check(name, tree, log_stem, baseline_tree=None, changed=""):
+def run_check(name, tree, log_stem, baseline_tree=None, changed="", built=None):
+    """Runs the check's steps in tree; built() is called once its last product is in place."""
     check = CHECKS.get(name)
     if check is None:
         return Outcome("broken", f"unknown check {name!r}")
@@ -149,9 +188,20 @@ def run_check(name, tree, log_stem, baseline_tree=None, changed=""):
     deadline = time.monotonic() + check.timeout
     outcome = Outcome("pass", "every step passed")
     broken = []
-    for step in check.steps:
+    last_product = max((index for index, step in enumerate(check.steps) if step.product), default=-1)
+    for index, step in enumerate(check.steps):
         log = f"{log_stem}.{step.label}"
         argv = [arg.replace("{log}", log) for arg in step.argv]
+        if index == last_product + 1 and built is not None:
+            built()
+
+        # The wait for make reduced is not part of the check's time.
+        if step.reduced_start:
+            waited = time.monotonic()
+            problem = wait_for_reduced_start()
+            if problem:
+                return Outcome("broken", problem)
+            deadline += time.monotonic() - waited
 
         # Reuse of a baseline product, when the fault cannot reach it
         if step.product and baseline_tree and changed not in step.reads:
@@ -388,70 +438,110 @@ def main(argv=None):
         for stale in list(logs.glob(f"{row['id']}.*")) + list(logs.glob(f"baseline-{row['check']}.*")):
             stale.unlink()
 
-    # BASELINE
-    # Each baseline and each row runs in a copy of its own, so they run side
-    # by side (FAULT_JOBS at a time); the rows need their check's baseline.
+    # BASELINES AND ROWS
+    # Each baseline and each row runs in a copy of its own, FAULT_JOBS at a
+    # time. A row starts once its check's baseline has built what the row may
+    # reuse, and is judged once that baseline has ended. Baselines go first,
+    # so a waiting row never holds back its own baseline, and the longest
+    # checks before the short ones. Checks on the reduced start go last, as
+    # they may wait for make reduced.
     jobs = max(1, int(os.environ.get("FAULT_JOBS", "4")))
+    names = sorted({row["check"] for row in rows})
+    built = {name: threading.Event() for name in names}
+
+    def order(name):
+        check = CHECKS.get(name, Check())
+        return any(step.reduced_start for step in check.steps), -check.timeout, name
 
     def run_baseline(name):
-        if name not in CHECKS or CHECKS[name].pending:
-            return run_check(name, WORK, logs / f"baseline-{name}"), None
-        tree = WORK / f"baseline-{name}"
-        copy_tree(tree, files, snapshot)
-        check_python_home(tree)
-        started = time.monotonic()
-        return run_check(name, tree, logs / f"baseline-{name}"), time.monotonic() - started
+        try:
+            if name not in CHECKS or CHECKS[name].pending:
+                return run_check(name, WORK, logs / f"baseline-{name}"), None
+            tree = WORK / f"baseline-{name}"
+            copy_tree(tree, files, snapshot)
+            check_python_home(tree)
+            started = time.monotonic()
+            outcome = run_check(name, tree, logs / f"baseline-{name}", built=built[name].set)
+            return outcome, time.monotonic() - started
+        finally:
+            built[name].set()
 
-    baselines = {}
-    names = sorted({row["check"] for row in rows})
-    with ThreadPoolExecutor(max_workers=jobs) as pool:
-        for name, (outcome, seconds) in zip(names, pool.map(run_baseline, names)):
-            baselines[name] = outcome
-            if seconds is None:
-                continue
-            print(f"baseline {name}: {outcome.status} ({outcome.detail}) in {seconds:.0f} s", flush=True)
-            for test in sorted(outcome.failed):
-                print(f"     red unmutated: {test}")
+    def unusable(baseline):
+        return baseline.status not in ("pass", "fail") or (baseline.status == "fail" and not baseline.failed)
 
-    # ROWS
+    # A row's copy is kept until it is judged, since a new failure is run
+    # again in it. Judging waits for the baseline outside the FAULT_JOBS slots.
     def run_row(row):
         started = time.monotonic()
         where = f"{row['file']}:{row['line']}"
-        notes = []
+        built[row["check"]].wait()
         baseline = baselines[row["check"]]
-        if baseline.status not in ("pass", "fail") or (baseline.status == "fail" and not baseline.failed):
+        if baseline.done() and unusable(baseline.result()[0]):
+            return where, [], "no-check", "", None, None, time.monotonic() - started
+        tree = WORK / row["id"]
+        copy_tree(tree, files, snapshot)
+        status, detail, notes = mutate(row, tree, files)
+        outcome = None
+        if status == "ready":
+            where = detail
+            check_python_home(tree)
+            outcome = run_check(row["check"], tree, logs / row["id"], WORK / f"baseline-{row['check']}",
+                                where.rsplit(":", 1)[0])
+        return where, notes, status, detail, outcome, tree, time.monotonic() - started
+
+    def judge_row(row, run):
+        where, notes, status, detail, outcome, tree, seconds = run.result()
+        baseline = baselines[row["check"]].result()[0]
+        started = time.monotonic()
+        if unusable(baseline):
+            where = f"{row['file']}:{row['line']}"
             status, detail = "no-check", f"the unmutated check gives {baseline.status}: {baseline.detail}"
-        else:
-            tree = WORK / row["id"]
-            copy_tree(tree, files, snapshot)
-            status, detail, notes = mutate(row, tree, files)
-            if status == "ready":
-                where = detail
-                check_python_home(tree)
-                outcome = run_check(row["check"], tree, logs / row["id"], WORK / f"baseline-{row['check']}",
-                                    where.rsplit(":", 1)[0])
-                status, detail = classify(outcome, baseline, tree)
-            if not args.keep:
-                shutil.rmtree(tree)
-        return where, notes, status, detail, time.monotonic() - started
+        elif outcome is not None:
+            status, detail = classify(outcome, baseline, tree)
+        if tree is not None and not args.keep:
+            shutil.rmtree(tree)
+        return where, notes, status, detail, seconds + time.monotonic() - started
+
+    pool = ThreadPoolExecutor(max_workers=jobs)
+    judges = ThreadPoolExecutor(max_workers=max(1, len(rows)))
+    baselines = {}
+    results = {}
+    for waits in (False, True):
+        batch = [name for name in sorted(names, key=order) if order(name)[0] == waits]
+        for name in batch:
+            baselines[name] = pool.submit(run_baseline, name)
+        for name in batch:
+            for row in rows:
+                if row["check"] == name:
+                    results[row["id"]] = judges.submit(judge_row, row, pool.submit(run_row, row))
+
+    for name in names:
+        outcome, seconds = baselines[name].result()
+        if seconds is None:
+            continue
+        print(f"baseline {name}: {outcome.status} ({outcome.detail}) in {seconds:.0f} s", flush=True)
+        for test in sorted(outcome.failed):
+            print(f"     red unmutated: {test}")
 
     passed = failed = listed = 0
-    with ThreadPoolExecutor(max_workers=jobs) as pool:
-        for row, (where, notes, status, detail, seconds) in zip(rows, pool.map(run_row, rows)):
-            if row["id"] in equivalent:
-                # The listed proof stands unless the check catches the fault or the line is gone.
-                verdict = "FAIL" if status in ("caught", "deleted", "no-build") else "equivalent"
-                if status == "caught":
-                    detail += "; listed as equivalent but caught"
-            else:
-                verdict = "pass" if status == "caught" else "FAIL"
-            passed += verdict == "pass"
-            failed += verdict == "FAIL"
-            listed += verdict == "equivalent"
-            print(f"{row['id']} {verdict:10} {status:9} {row['check']:14} {where:48} {row['operator']:11} "
-                  f"{detail} ({seconds:.0f} s)", flush=True)
-            for note in notes:
-                print(f"     {note}")
+    for row in rows:
+        where, notes, status, detail, seconds = results[row["id"]].result()
+        if row["id"] in equivalent:
+            # The listed proof stands unless the check catches the fault or the line is gone.
+            verdict = "FAIL" if status in ("caught", "deleted", "no-build") else "equivalent"
+            if status == "caught":
+                detail += "; listed as equivalent but caught"
+        else:
+            verdict = "pass" if status == "caught" else "FAIL"
+        passed += verdict == "pass"
+        failed += verdict == "FAIL"
+        listed += verdict == "equivalent"
+        print(f"{row['id']} {verdict:10} {status:9} {row['check']:14} {where:48} {row['operator']:11} "
+              f"{detail} ({seconds:.0f} s)", flush=True)
+        for note in notes:
+            print(f"     {note}")
+    judges.shutdown()
+    pool.shutdown()
 
     if not args.keep:
         for tree in WORK.glob("baseline-*"):

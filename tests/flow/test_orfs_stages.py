@@ -1,6 +1,9 @@
 """Stage stamps of flow/orfs_stages.py: what reruns a stage and what does not."""
 import importlib.util
 import json
+import os
+import shlex
+import subprocess
 import sys
 from pathlib import Path
 
@@ -335,3 +338,169 @@ def test_orfs_make_runs_without_an_outer_job_server(tmp_path, monkeypatch):
     for command, environment in seen:
         assert environment is not None, command
         assert not {"MAKEFLAGS", "MFLAGS", "MAKELEVEL"} & set(environment), command
+
+
+# SHARED LOCK ACROSS WORK FOLDERS
+# Two branch processes of the real script, each in its own work folder, on a
+# fake ORFS. Detailed routing and the repair hook run serial_step.py, which
+# logs its span and waits for another work folder to enter a serial stage,
+# so two stages that may overlap do.
+FAKE_ORFS = """\
+RESULTS = $(WORK_HOME)/results/asap7/t/$(FLOW_VARIANT)
+write = mkdir -p $(RESULTS) && for file in $(1); do echo $@ > $(RESULTS)/$$file; done
+clean_synth do-3_1_place_gp_skip_io do-3_2_place_iop do-4_1_cts do-5_3_fillcell: ; @true
+synth: ; @$(call write,1_synth.odb 1_synth.sdc 1_2_yosys.v 1_2_yosys.sdc)
+do-floorplan: ; @$(call write,2_floorplan.odb 2_floorplan.sdc)
+do-3_3_place_gp: ; @$(call write,3_3_place_gp.odb)
+do-3_4_place_resized: ; @$(call write,3_4_place_resized.odb)
+do-3_5_place_dp: ; @$(call write,3_5_place_dp.odb)
+do-3_place: ; @$(call write,3_place.odb)
+do-3_place.sdc: ; @$(call write,3_place.sdc)
+do-4_cts: ; @$(call write,4_cts.odb 4_cts.sdc)
+do-5_1_grt: ; @$(call write,5_1_grt.odb)
+do-5_2_route: ; @$(SERIAL_STEP) $(WORK_HOME) detail_route
+do-5_route: ; @$(call write,5_route.odb)
+do-5_route.sdc: ; @$(call write,5_route.sdc)
+"""
+
+SERIAL_STEP = """\
+import os, sys, time
+work, stage = sys.argv[1:3]
+events = os.environ["SERIAL_EVENTS"]
+
+def log(kind):
+    with open(events, "a") as stream:
+        stream.write(f"{kind} {work} {stage} {time.time():.6f}\\n")
+
+def another_running():
+    running = set()
+    with open(events) as stream:
+        for kind, other, name, _ in (line.split() for line in stream):
+            (running.add if kind == "begin" else running.discard)((other, name))
+    return any(other != work for other, _ in running)
+
+log("begin")
+deadline = time.time() + float(os.environ["PEER_WAIT"])
+while time.time() < deadline and not another_running():
+    time.sleep(0.02)
+time.sleep(0.1)
+log("end")
+"""
+
+
+def run_two_work_folders(tmp_path, lock_dir=None, peer_wait=1.0):
+    """Runs one branch in each of work_a and work_b at once; returns their serial spans."""
+    tools = tmp_path / "bin"
+    tools.mkdir()
+    for tool in ("openroad", "yosys"):
+        (tools / tool).write_text(f"#!/bin/sh\necho {tool} fake\n")
+        (tools / tool).chmod(0o755)
+    orfs = tmp_path / "orfs"
+    orfs.mkdir()
+    (orfs / "Makefile").write_text(FAKE_ORFS)
+    step = tmp_path / "serial_step.py"
+    step.write_text(SERIAL_STEP)
+    config = tmp_path / "config.mk"
+    config.write_text("export DESIGN_NAME = t\n")
+    events = tmp_path / "events.txt"
+    events.touch()
+
+    environment = dict(os.environ, PATH=f"{tools}{os.pathsep}{os.environ['PATH']}", FLOW_HOME=str(orfs),
+                       SERIAL_EVENTS=str(events), PEER_WAIT=str(peer_wait),
+                       SERIAL_STEP=f"{sys.executable} {step}")
+    for name in ("MAKEFLAGS", "MFLAGS", "MAKELEVEL"):
+        environment.pop(name, None)
+    processes = {}
+    for work in ("work_a", "work_b"):
+        command = [sys.executable, str(ROOT / "flow" / "orfs_stages.py"), "branch",
+                   "--work", str(tmp_path / work), "--config", str(config), "--design", "t", "--name", "b",
+                   "--at-gp", 'cp "$BRANCH_IN_ODB" "$BRANCH_OUT_ODB"',
+                   "--after-route", f'$SERIAL_STEP {tmp_path / work} repair && cp "$BRANCH_IN_ODB" "$BRANCH_OUT_ODB"',
+                   "--serial-stage", "detail_route", "--serial-stage", "repair", "--until", "repair"]
+        if lock_dir is not None:
+            command += ["--lock-dir", str(lock_dir)]
+        processes[work] = subprocess.Popen(command, cwd=tmp_path, env=environment, text=True,
+                                           stdout=subprocess.PIPE, stderr=subprocess.STDOUT)
+    outputs = {work: process.communicate(timeout=120)[0] for work, process in processes.items()}
+    for work, process in processes.items():
+        assert process.returncode == 0, f"{work} exited {process.returncode}:\n{outputs[work]}"
+
+    spans = {}
+    for kind, work, stage, seconds in (line.split() for line in events.read_text().splitlines()):
+        spans.setdefault((Path(work).name, stage), {})[kind] = float(seconds)
+    assert sorted(spans) == [(work, stage) for work in ("work_a", "work_b") for stage in ("detail_route", "repair")]
+    return {key: (times["begin"], times["end"]) for key, times in spans.items()}, outputs
+
+
+def overlapping(spans):
+    return [(first, second) for first in spans for second in spans
+            if first[0] < second[0] and spans[first][0] < spans[second][1] and spans[second][0] < spans[first][1]]
+
+
+def test_shared_lock_dir_serializes_two_work_folders(tmp_path):
+    locks = tmp_path / "build" / "locks"
+    spans, outputs = run_two_work_folders(tmp_path, locks)
+    assert overlapping(spans) == [], spans
+    assert (locks / "detail_route.lock").is_file()
+    assert not (locks / "repair.lock").exists()
+    for work, output in outputs.items():
+        assert f"waiting for {locks / 'detail_route'}.lock" in output, output
+        assert not (tmp_path / work / "locks").exists()
+
+
+def test_default_lock_dir_is_per_work_folder(tmp_path):
+    spans, _ = run_two_work_folders(tmp_path, peer_wait=10.0)
+    assert (("work_a", "detail_route"), ("work_b", "detail_route")) in overlapping(spans), spans
+    for work in ("work_a", "work_b"):
+        assert (tmp_path / work / "locks" / "detail_route.lock").is_file()
+
+
+# FULL-SIZE TARGETS OF EVERY BLOCK
+# make -n prints the targets' commands without running them. None of these
+# recipes calls make, so nothing runs.
+FULL_TARGETS = ["start", "stock", "tool", "stockspec", "fresh"]
+
+
+def stage_commands(block, *variables):
+    result = subprocess.run(["make", "-n", "--no-print-directory", "-C", str(ROOT / "tests" / "cases" / block),
+                             *FULL_TARGETS, *variables],
+                            capture_output=True, text=True, timeout=300, env=orfs_stages.serial_make_environment())
+    assert result.returncode == 0, result.stdout + result.stderr
+    commands = []
+    for line in result.stdout.replace("\\\n", " ").splitlines():
+        lexer = shlex.shlex(line, posix=True, punctuation_chars=True)
+        lexer.whitespace_split = True
+        words = list(lexer)
+        for index, word in enumerate(words):
+            if word.endswith("flow/orfs_stages.py"):
+                end = next((cut for cut in range(index, len(words)) if words[cut] in (";", "&&", "||", "|")),
+                           len(words))
+                commands.append(words[index + 1:end])
+    return commands
+
+
+def option_values(words, option):
+    return [words[index + 1] for index, word in enumerate(words[:-1]) if word == option]
+
+
+def test_full_size_targets_of_every_block_and_revision_share_the_build_lock():
+    blocks = sorted(path.parent.name for path in (ROOT / "tests" / "cases").glob("*/Makefile")
+                    if "flow/block.mk" in path.read_text())
+    assert blocks, "no block includes flow/block.mk"
+    locks = (ROOT / "build" / "locks").resolve()
+    works = {}
+    for block in blocks:
+        revisions = [()]
+        if "ifeq ($(REVISION),2)" in (ROOT / "tests" / "cases" / block / "Makefile").read_text():
+            revisions = [("REVISION=1",), ("REVISION=2",)]
+        for revision in revisions:
+            commands = stage_commands(block, *revision)
+            assert [words[0] for words in commands] == ["start"] + ["branch"] * (len(FULL_TARGETS) - 1), commands
+            for words in commands:
+                assert [Path(value).resolve() for value in option_values(words, "--lock-dir")] == [locks], words
+                assert {"detail_route", "repair"} <= set(option_values(words, "--serial-stage")), words
+                works.setdefault((block, revision), set()).update(option_values(words, "--work"))
+    for key, folders in works.items():
+        assert len(folders) == 1, (key, folders)
+    # revision 1 and the drop have work folders of their own, and one lock
+    assert len({folder for folders in works.values() for folder in folders}) == len(works), works
