@@ -446,6 +446,83 @@ key                      contents
 ``latches``              each latch data pin with its slack, borrow and limit
 ======================== ===========================================================
 
+Clock rule spacing
+------------------
+
+The tree stage gives the upper clock nets a non-default rule (NDR) with twice
+the LEF's spacing on every routing layer. ``hodden repair-hold`` routes its
+new nets in a routed block, and the router's repair iterations can rip up and
+reroute any net of a marker, so a wire that the pass changed may lie closer
+to a clock wire than the clock net's rule allows. ``tools/rule_spacing/``
+measures this from the two databases alone and shares no code with hodden.
+
+.. code-block:: sh
+
+    tools/rule_spacing/rule_spacing.py --before ROUTED.odb --after FINAL.odb --out DIR [--openroad PATH]
+
+``--before`` is the routed database that the pass read (the branch's
+``5_route.unrepaired.odb``) and ``--after`` the branch's final database. Each
+is dumped by ``openroad`` in a fresh process.
+
+Rule nets and their spacing are taken from the before database only: every
+net with a non-default rule, and for each rule its spacing on each routing
+layer. The after database must hold every one of these nets with a rule of
+the same name and the same spacing on every layer. A rule net that is
+missing, has no rule or has another rule fails the measurement, whatever the
+wires show. A net that has a rule only in the after database (for example
+one that the pass gave its own nets for the route) is an ordinary net.
+
+Changed wires are found by comparing the two databases, never from a report
+of the pass. Every net's routed wire is taken as a set of rectangles, one per
+wire segment and one per via enclosure on each routing layer, each with its
+layer. A rectangle of the after database that the same net does not have in
+the before database is a changed wire, and every rectangle of a net that is
+new in the after database is one too. A net with a changed wire is a changed
+net, whether or not it was edited. Wires of special nets (the power grid),
+pins and cell obstructions are not measured.
+
+The distance between two rectangles on one layer is the Euclidean distance
+between them, 0 where they touch or overlap. Two cases are measured:
+
+- each changed wire of an ordinary net against every wire of every rule net
+  on its layer, against that rule net's spacing on the layer,
+- each changed wire of a rule net against every wire of every other net on
+  its layer, rule nets included, against its own rule's spacing there (the
+  larger of the two rules where both nets have one).
+
+A pair closer than the spacing is a violation. Wires of the same net are
+never paired. The measurement passes when there is no violation and every
+rule net is kept.
+
+The result goes to ``rule_spacing.json``:
+
+===================== ==========================================================
+key                   contents
+===================== ==========================================================
+``format``            ``rule-spacing-1``
+``before``, ``after`` the two databases
+``verdict``           ``pass`` or ``fail``
+``rules``             each rule's name with its spacing per layer (um)
+``rule_nets``         count of rule nets in the before database, and of those
+                      kept with the same rule in the after database
+``lost_rules``        every rule net that is missing or lost or changed its
+                      rule, with its rule in each database
+``changed_nets``      every changed net with ``kind`` (``rule`` or
+                      ``ordinary``) and its count of changed wires
+``layers``            per layer: changed wires, pairs measured, violations,
+                      and the smallest distance found (um) with its spacing
+``violations``        count of pairs under their spacing
+``worst``             the pair furthest under its spacing: both nets, layer,
+                      distance, spacing, and both rectangles (um)
+===================== ==========================================================
+
+The last log line is ``RULE SPACING PASS`` (status 0) or ``RULE SPACING
+FAIL`` (status 1). A database that openroad cannot read, two different
+blocks, a before database without any rule net, or a dump that ends early
+are errors (status 2), for which no ``rule_spacing.json`` is written. The
+tool writes ``inputs.json`` with the roles before and after, as every judging
+tool does.
+
 Input stamps
 ------------
 
@@ -480,6 +557,7 @@ chain checker                           ``DIR/inputs.json``      database, test_
 shift test                              ``DIR/inputs.json``      netlist
 routed scan length                      ``DIR/inputs.json``      database
 frozen cells                            ``DIR/inputs.json``      start, database
+clock rule spacing                      ``DIR/inputs.json``      before, after
 borrow report                           ``DIR/inputs.json``      database, parasitics
 netlist written from a final database   ``NETLIST.inputs.json``  database, netlist
 sign-off run                            ``inputs.json`` in       database, and synth
@@ -525,7 +603,15 @@ max slew                the ``slew/MODE/CORNER`` items of         in each mode a
                                                                   limit or, where stock misses, no further
                                                                   over it than stock's
 max capacitance         the ``capacitance/MODE/CORNER`` items     the same
+clock rule spacing      ``verdict``, ``violations``,              pass, 0 violations, and every rule net of
+                        ``rule_nets`` and ``lost_rules`` of the   the before database kept
+                        branch's ``rule_spacing.json``
 ======================= ========================================= ==========================================
+
+The clock rule spacing bar is named "no wire changed by the pass inside a
+clock net's rule spacing" in the output, and needs no stock figure. Its
+``inputs.json`` must record the branch's final database in the role
+``after``.
 
 A lockup latch that borrows has a setup slack of exactly 0, so the timing bar
 alone cannot tell a tool branch that meets setup with time to spare from one

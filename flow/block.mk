@@ -309,7 +309,7 @@ full:
 	$(MAKE) stock STOCK_UNTIL=stitch_gp
 	branches=0; $(MAKE) -k -j 3 stock tool stockspec || branches=$$?; \
 	judged=0; $(MAKE) -k judge-stock judge-tool judge-stockspec measure frozen-stock frozen-tool \
-	  frozen-stockspec bars || judged=$$?; \
+	  frozen-stockspec rule-spacing-tool rule-spacing-stockspec bars || judged=$$?; \
 	echo "full: branches status $$branches, judging status $$judged"; \
 	test $$branches -eq 0 && test $$judged -eq 0
 
@@ -328,7 +328,7 @@ BORROW         = python3 $(REPO_DIR)/tools/borrow/borrow.py
 
 .PHONY: judge-stock judge-tool judge-stockspec signoff-stock signoff-tool signoff-stockspec \
         borrow-stock borrow-tool borrow-stockspec chains-tool chains-stockspec measure \
-        frozen-stock frozen-tool frozen-stockspec bars
+        frozen-stock frozen-tool frozen-stockspec rule-spacing-tool rule-spacing-stockspec bars
 
 # make -k: the later steps run even where sign-off fails, and the target
 # still fails if any part does.
@@ -414,16 +414,16 @@ measure:
 	done; \
 	exit $$status
 
-# The router checker's spacing markers on clock nets, on the routed database
-# before the shift-hold repair and after it, whose ECO route runs with the
-# clock nets' non-default rules taken off.
-.PHONY: clock-spacing-tool clock-spacing-stockspec
-
-clock-spacing-tool clock-spacing-stockspec: clock-spacing-%:
-	rm -rf $(JUDGE_DIR)/$*/clock_spacing
-	python3 $(REPO_DIR)/tools/clock_spacing/clock_spacing.py --before $(FINAL)/$*/5_route.unrepaired.odb \
-	  --after $(FINAL)/$*/5_route.odb --out $(JUDGE_DIR)/$*/clock_spacing 2>&1 | tee $(JUDGE_DIR)/$*/clock_spacing.log
-	test "$$(tail -1 $(JUDGE_DIR)/$*/clock_spacing.log)" = "CLOCK SPACING PASS"
+# Wires that the shift-hold repair changed, against the clock nets' rule
+# spacing. The rule nets come from the routed database before the repair.
+rule-spacing-tool rule-spacing-stockspec: rule-spacing-%:
+	test -f $(FINAL)/$*/5_route.unrepaired.odb || { echo "rule-spacing: $* has no unrepaired route"; exit 1; }
+	test -f $(FINAL)/$*/6_final.odb || { echo "rule-spacing: $* has no final database"; exit 1; }
+	rm -rf $(JUDGE_DIR)/$*/rule_spacing
+	mkdir -p $(JUDGE_DIR)/$*
+	python3 $(REPO_DIR)/tools/rule_spacing/rule_spacing.py --before $(FINAL)/$*/5_route.unrepaired.odb \
+	  --after $(FINAL)/$*/6_final.odb --out $(JUDGE_DIR)/$*/rule_spacing 2>&1 | tee $(JUDGE_DIR)/$*/rule_spacing.log
+	test "$$(tail -1 $(JUDGE_DIR)/$*/rule_spacing.log)" = "RULE SPACING PASS"
 
 # Dont-touch flops and SRAM boundary registers of each final database against
 # the start.
@@ -461,5 +461,7 @@ bars:
 	  --stockspec-chaincheck $(JUDGE_DIR)/stockspec/$(JUDGE_STAGE)/chaincheck/report.txt \
 	  --tool-shifttest $(JUDGE_DIR)/tool/$(JUDGE_STAGE)/shifttest.log \
 	  --stockspec-shifttest $(JUDGE_DIR)/stockspec/$(JUDGE_STAGE)/shifttest.log \
+	  --tool-rule-spacing $(JUDGE_DIR)/tool/rule_spacing/rule_spacing.json \
+	  --stockspec-rule-spacing $(JUDGE_DIR)/stockspec/rule_spacing/rule_spacing.json \
 	  2>&1 | tee $(JUDGE_DIR)/bars.log
 	test "$$(tail -1 $(JUDGE_DIR)/bars.log)" = "BARS MET"

@@ -4,6 +4,7 @@ import json
 import os
 import re
 import shutil
+import sys
 import time
 import tomllib
 from collections import Counter
@@ -723,6 +724,23 @@ def test_change_list_replays_to_the_same_netlist_and_placement(main_run, repaire
     assert again.cells() == repaired_db.cells(), "replay placed the cells otherwise than the pass"
     assert again.fillers() == repaired_db.fillers(), "replay filled the windows otherwise than the pass"
     assert sha256(main_run.input) == main_run.input_sha
+
+
+# CLOCK RULE SPACING
+# The judging tool, in its own process, on the database that the pass read
+# and the one that it wrote.
+
+def test_no_changed_wire_inside_a_clock_rule_spacing(main_run):
+    repaired = require_repaired(main_run)
+    out = HOLD_WORK / "main" / "rule_spacing"
+    result = run_group([sys.executable, str(ROOT / "tools" / "rule_spacing" / "rule_spacing.py"),
+                        "--before", str(main_run.input), "--after", str(repaired), "--out", str(out)],
+                       300, cwd=ROOT)
+    text = result.stdout + result.stderr
+    (HOLD_WORK / "main" / "rule_spacing.log").write_text(text)
+    lines = text.rstrip().splitlines()
+    print("\n".join(lines[-6:]))
+    assert result.returncode == 0 and lines[-1:] == ["RULE SPACING PASS"], text[-3000:]
 
 
 # REFUSALS

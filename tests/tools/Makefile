@@ -1,10 +1,10 @@
 TOOLS_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 ROOT      := $(abspath $(TOOLS_DIR)/../..)
 
-.PHONY: test chaincheck shifttest scanlength frozen bars clock-spacing tiny tiny-stock tiny-hodden scale \
-        lsu-sync-last
+.PHONY: test chaincheck shifttest scanlength frozen bars rule-spacing tiny tiny-stock tiny-hodden \
+        scale lsu-sync-last
 
-test: chaincheck shifttest scanlength frozen bars clock-spacing tiny-hodden
+test: chaincheck shifttest scanlength frozen bars rule-spacing tiny-hodden
 
 chaincheck:
 	python3 $(TOOLS_DIR)/test_chaincheck.py
@@ -22,8 +22,11 @@ frozen:
 bars:
 	python3 $(TOOLS_DIR)/test_bars.py
 
-clock-spacing:
-	python3 $(TOOLS_DIR)/test_clock_spacing.py
+# Edited copies of the tiny block routed by the stock flow, whose clock tree
+# nets carry NDRs. The test routes the placement in its own work folder.
+rule-spacing:
+	$(MAKE) -C $(ROOT)/tests/cases/tiny place
+	python3 $(TOOLS_DIR)/test_rule_spacing.py
 
 # Stock stitches of the tiny block, routed; needs the tiny block placed.
 tiny-stock:

@@ -174,6 +174,13 @@ def frozen(moved=0, orientation=0, protected=515, start="ab12"):
             "differences": differences, "protected": []}
 
 
+def rule_spacing():
+    return {"format": "rule-spacing-1", "block": "vector_unit", "verdict": "pass",
+            "rules": {"CTS_NDR_0": {"M4": 0.048}}, "rule_nets": {"before": 37, "kept": 37},
+            "lost_rules": [], "changed_nets": [{"net": "net9", "kind": "ordinary", "changed_wires": 4}],
+            "layers": {}, "violations": 0, "worst": None}
+
+
 CHAINS = {"tool": 3, "stockspec": 4}
 CELLS = {"tool": 1210, "stockspec": 1187}
 
@@ -197,6 +204,7 @@ def inputs():
     for branch in BRANCHES:
         files[f"{branch}-chaincheck"] = chaincheck(CHAINS[branch])
         files[f"{branch}-shifttest"] = shift_log(CHAINS[branch], CELLS[branch])
+        files[f"{branch}-rule-spacing"] = rule_spacing()
     for (branch, name), text in SHIFT_HOLD_TEXT.items():
         item(files, f"{branch}-signoff", name)["text"] = text
     return files
@@ -206,13 +214,16 @@ def inputs():
 # Each result lies where make puts it, with the inputs.json that its tool
 # writes, and the final databases and netlists are small stand-in files.
 RESULT_NAMES = {"length": "scanlength.json", "signoff": "report.json", "frozen": "frozen.json",
-                "chaincheck": "report.txt", "shifttest": "shifttest.log", "borrow": "borrow.json"}
+                "chaincheck": "report.txt", "shifttest": "shifttest.log", "borrow": "borrow.json",
+                "rule-spacing": "rule_spacing.json"}
 ALL_BRANCHES = ("stock", "tool", "stockspec")
 
 
 def option_parts(option):
     if option.startswith("frozen-"):
         return option.removeprefix("frozen-"), "frozen"
+    if option.endswith("-rule-spacing"):
+        return option.removesuffix("-rule-spacing"), "rule-spacing"
     branch, _, kind = option.rpartition("-")
     return branch, kind
 
@@ -229,6 +240,8 @@ def stand_ins(where):
         stamp.write(Path(f"{netlist}.inputs.json"),
                     stamp.take([("database", finals[branch]), ("netlist", netlist)]))
     (where / "final" / "start.odb").write_text("start database\n")
+    for branch in BRANCHES:
+        (where / "final" / f"{branch}.unrepaired.odb").write_text(f"{branch} routed database\n")
     return finals
 
 
@@ -237,6 +250,11 @@ def stamp_result(where, path, option, finals):
     if kind == "shifttest":
         stamp.write(path.with_suffix("") / "inputs.json",
                     stamp.take([("netlist", where / "final" / f"{branch}.v")]))
+        return
+    if kind == "rule-spacing":
+        stamp.write(path.parent / "inputs.json",
+                    stamp.take([("before", where / "final" / f"{branch}.unrepaired.odb"),
+                                ("after", finals[branch])]))
         return
     roles = [("database", finals[branch])]
     if kind == "frozen":
@@ -281,7 +299,8 @@ def bars(files, raw=None, folder=None, finals=None, tamper=None):
 BRANCHES = ("tool", "stockspec")
 RELEASE_BARS = ("chains", "shift test", "logic equivalence", "shift hold", "legal placement")
 RELEASE_LINES = [f"{bar} {branch}" for branch in BRANCHES for bar in RELEASE_BARS]
-NEW_BARS = ("setup without borrow", "max slew", "max capacitance")
+NEW_BARS = ("setup without borrow", "max slew", "max capacitance",
+            "no wire changed by the pass inside a clock net's rule spacing")
 NEW_LINES = [f"{bar} {branch}" for bar in NEW_BARS for branch in BRANCHES]
 
 
@@ -750,7 +769,7 @@ def test_release_bars_met(tmp_path):
 def test_release_lines_follow_the_existing_bars_in_order(tmp_path):
     status, output = release(tmp_path, inputs())
     lines = output.rstrip().splitlines()
-    assert lines[-1] == "BARS MET" and len(lines) == len(EXISTING_OUTPUT.splitlines()) + 16, output
+    assert lines[-1] == "BARS MET" and len(lines) == len(EXISTING_OUTPUT.splitlines()) + 18, output
     position = {}
     for name in RELEASE_LINES:
         text = line(output, name)

@@ -28,6 +28,8 @@ ELECTRICAL = re.compile(rf"(\d+) pins over; worst (\S+) ({NUMBER})( ns| fF)? \(a
 ELECTRICAL_KINDS = (("max slew", "slew"), ("max capacitance", "capacitance"))
 BORROW_CORNER = ("func", "SS")
 SIGNOFF_AGREEMENT = Fraction(1, 1000)   # ns between the borrow run's worst slack and sign-off's
+RULE_SPACING_BAR = "no wire changed by the pass inside a clock net's rule spacing"
+RULE_SPACING = "-rule-spacing"
 
 
 class NotJudged(Exception):
@@ -48,7 +50,9 @@ class Inputs:
                       **{f"frozen-{branch}": getattr(args, f"frozen_{branch}") for branch in BRANCHES},
                       **{f"{branch}-{kind}": getattr(args, f"{branch}_{kind}")
                          for branch in RELEASE_BRANCHES for kind in ("chaincheck", "shifttest")},
-                      **{f"{branch}-borrow": getattr(args, f"{branch}_borrow") for branch in BRANCHES}}
+                      **{f"{branch}-borrow": getattr(args, f"{branch}_borrow") for branch in BRANCHES},
+                      **{f"{branch}{RULE_SPACING}": getattr(args, f"{branch}_rule_spacing")
+                         for branch in RELEASE_BRANCHES}}
         self.finals = args.finals
         self.loaded = {}
         self.proven = {}
@@ -128,6 +132,9 @@ class Inputs:
         kind = option.rpartition("-")[2]
         if kind == "shifttest":
             self.netlist_of(recorded, where, database, present)
+        elif option.endswith(RULE_SPACING):
+            # The rule spacing reads two databases, and judges the one in the role after.
+            self.same_database(recorded, where, database, present, role="after")
         else:
             self.same_database(recorded, where, database, present)
         if option.startswith("frozen-") and "start" not in recorded:
@@ -159,12 +166,12 @@ class Inputs:
                                f"sha256 {entry['sha256']}, present sha256 {present}")
 
     @staticmethod
-    def same_database(recorded, where, database, present):
-        if "database" not in recorded:
-            raise Unproven(f"{where}: its inputs.json records no database")
-        if recorded["database"]["sha256"] != present:
+    def same_database(recorded, where, database, present, role="database"):
+        if role not in recorded:
+            raise Unproven(f"{where}: its inputs.json records no {role}")
+        if recorded[role]["sha256"] != present:
             raise Unproven(f"{where} was not made from the final database: inputs.json records "
-                           f"sha256 {recorded['database']['sha256']}, present {database} sha256 "
+                           f"{role} sha256 {recorded[role]['sha256']}, present {database} sha256 "
                            f"{present}")
 
     def netlist_of(self, recorded, where, database, present):
@@ -337,6 +344,8 @@ def misses(report, name, where):
 def branch_of(option):
     if option.startswith("frozen-"):
         return option.removeprefix("frozen-")
+    if option.endswith(RULE_SPACING):
+        return option.removesuffix(RULE_SPACING)
     return option.rpartition("-")[0]
 
 
@@ -503,12 +512,55 @@ def electrical_bar(kind, branch):
     return judge
 
 
+def rule_spacing_bar(branch):
+    def judge(inputs):
+        option = f"{branch}{RULE_SPACING}"
+        data = inputs.json(option)
+        where = f"--{option} {inputs.paths[option]}"
+        if data.get("format") != "rule-spacing-1":
+            raise NotJudged(f"{where} is not a rule spacing result")
+        verdict = data.get("verdict")
+        if verdict not in ("pass", "fail"):
+            raise NotJudged(f"{where} has verdict {verdict}")
+        violations = count(data, "violations", where)
+        rule_nets = data.get("rule_nets")
+        if not isinstance(rule_nets, dict):
+            raise NotJudged(f"{where} has no rule_nets")
+        before = count(rule_nets, "before", where)
+        kept = count(rule_nets, "kept", where)
+        lost = data.get("lost_rules")
+        changed = data.get("changed_nets")
+        if before == 0:
+            raise NotJudged(f"{where} found no rule net in the routed database before the pass")
+        if not isinstance(lost, list) or kept > before or len(lost) != before - kept:
+            raise NotJudged(f"{where} keeps {kept} of {before} rule nets but does not list the "
+                            f"others in lost_rules")
+        if not isinstance(changed, list):
+            raise NotJudged(f"{where} lists no changed nets")
+        if (verdict == "pass") != (violations == 0 and not lost):
+            raise NotJudged(f"{where} has verdict {verdict} with {violations} pairs under their "
+                            f"spacing and {len(lost)} rule nets lost")
+        detail = (f"{kept} of {before} rule nets kept, {len(changed)} changed nets, "
+                  f"{violations} pairs under their spacing")
+        if violations:
+            worst = data.get("worst")
+            try:
+                detail += (f", worst {worst['nets'][0]} and {worst['nets'][1]} on {worst['layer']} "
+                           f"{worst['distance']:g} um apart against {worst['spacing']:g} um")
+            except (TypeError, KeyError, IndexError, ValueError):
+                raise NotJudged(f"{where} counts {violations} pairs under their spacing but "
+                                f"gives no worst pair") from None
+        return detail, verdict == "pass" and violations == 0 and kept == before
+    return judge
+
+
 BARS = [("scan length", length_bar)] + [timing_bar(c, k) for c, k in TIMING] + [
     ("DRC", drc_bar), ("cell area", area_bar),
     ("dont-touch cells and SRAM boundary registers unmoved", frozen_bar)] + [
     (f"setup without borrow {branch}", borrow_bar(branch)) for branch in RELEASE_BRANCHES] + [
     (f"{name} {branch}", electrical_bar(kind, branch))
-    for name, kind in ELECTRICAL_KINDS for branch in RELEASE_BRANCHES]
+    for name, kind in ELECTRICAL_KINDS for branch in RELEASE_BRANCHES] + [
+    (f"{RULE_SPACING_BAR} {branch}", rule_spacing_bar(branch)) for branch in RELEASE_BRANCHES]
 
 
 # RELEASE BARS OF EACH TOOL BRANCH
@@ -632,6 +684,9 @@ def main(argv=None):
         parser.add_argument(f"--{branch}-shifttest", help=f"shift test log of the {branch} branch")
     for branch in BRANCHES:
         parser.add_argument(f"--{branch}-borrow", help=f"borrow.json of the {branch} branch")
+    for branch in RELEASE_BRANCHES:
+        parser.add_argument(f"--{branch}-rule-spacing",
+                            help=f"rule_spacing.json of the {branch} branch's shift-hold repair")
     parser.add_argument("--final", action="append", default=[], metavar="BRANCH=DB",
                         help="final database of a branch, which its results must have read "
                              "(once for each of stock, tool and stockspec)")
