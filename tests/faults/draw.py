@@ -3,6 +3,7 @@ import argparse
 import csv
 import fnmatch
 import random
+import re
 import shlex
 import subprocess
 import sys
@@ -40,8 +41,9 @@ def read_table(path=TABLE):
     return rows
 
 
-def candidates(files, pattern, taken):
-    """(file, row, mutations) for every line that some operator changes."""
+def candidates(files, pattern, taken, ranges=()):
+    """(file, row, mutations) for every line that some operator changes,
+    inside the ranges of line numbers when some are given."""
     found = []
     for path in files:
         if not fnmatch.fnmatchcase(path, pattern) or not operators.target(path)[0]:
@@ -56,6 +58,8 @@ def candidates(files, pattern, taken):
             # A line that occurs twice could not be found again unambiguously.
             if counts[stripped] > 1 or (path, stripped) in taken:
                 continue
+            if ranges and not any(first <= row + 1 <= last for first, last in ranges):
+                continue
             found.append((path, row, mutations))
     return found
 
@@ -63,8 +67,9 @@ def candidates(files, pattern, taken):
 def main(argv=None):
     parser = argparse.ArgumentParser(description="Append planted-fault rows to the fault table.")
     parser.add_argument("--seed", required=True)
-    parser.add_argument("--draw", action="append", required=True, metavar="GLOB=N",
-                        help="draw N rows from the target files that match GLOB")
+    parser.add_argument("--draw", action="append", required=True, metavar="GLOB[:LINES]=N",
+                        help="draw N rows from the target files that match GLOB, only from lines "
+                             "FIRST-LAST (several joined by commas) when LINES is given")
     parser.add_argument("--table", type=Path, default=TABLE)
     args = parser.parse_args(argv)
 
@@ -78,8 +83,17 @@ def main(argv=None):
     for request in args.draw:
         pattern, _, count = request.rpartition("=")
         if not pattern or not count.isdigit():
-            parser.error(f"--draw takes GLOB=N, not {request!r}")
-        pool = candidates(files, pattern, taken)
+            parser.error(f"--draw takes GLOB[:LINES]=N, not {request!r}")
+        ranges = []
+        lines = re.fullmatch(r"(.+):(\d+-\d+(?:,\d+-\d+)*)", pattern)
+        if lines:
+            pattern = lines.group(1)
+            for span in lines.group(2).split(","):
+                first, last = map(int, span.split("-"))
+                if first > last:
+                    parser.error(f"line range {span} runs backwards")
+                ranges.append((first, last))
+        pool = candidates(files, pattern, taken, ranges)
         if len(pool) < int(count):
             print(f"{pattern}: {len(pool)} candidate lines, {count} asked for", file=sys.stderr)
             return 2

@@ -11,7 +11,11 @@ OPERATORS = {
     "sv": ("sv-arith", "sv-logic", "sv-eq", "sv-bit", "sv-cond"),
     "sdc": ("scale-x2", "scale-half", "flip01", "drop"),
     "make": ("scale-x2", "scale-half", "flip01", "drop"),
+    "tcl": ("cmp", "int+1", "int-1", "not", "and-or", "eq-ne"),
 }
+# A judging tool takes the Python operators, under a kind of its own so that
+# a row never follows its line into the tool's code or out of it.
+OPERATORS["python-tool"] = OPERATORS["python"]
 
 # TARGET FILES
 # A file takes the kinds of every pattern that matches it and the check of the
@@ -19,6 +23,9 @@ OPERATORS = {
 TARGETS = (
     ("hodden/sdc.py", ("python", "python-sdc"), "unit"),
     ("hodden/*.py", ("python",), "unit"),
+    ("hodden/tcl/repair_hold_eco.tcl", ("tcl",), "repair-tiny"),
+    ("hodden/tcl/repair_hold.tcl", ("tcl",), "repair-tiny"),
+    ("tools/rule_spacing/*.py", ("python-tool",), "rule-spacing"),
     ("tests/cases/vector_unit/rtl/*.sv", ("sv",), "smoke"),
     ("tests/cases/tiny/*.sdc", ("sdc",), "tiny"),
     ("tests/cases/tiny/config.mk", ("make",), "tiny"),
@@ -126,6 +133,39 @@ def tcl_comment(line, index):
     return before == "" or before.endswith(";")
 
 
+def tcl_code_lines(text):
+    """Tcl lines with comments and the text of quoted words blanked out. A
+    quoted word may run over several lines, and a quote inside a word is
+    literal."""
+    out = []
+    quote = False
+    for line in text.splitlines():
+        chars = list(line)
+        index = 0
+        while index < len(chars):
+            char = line[index]
+            if quote:
+                if char == "\\":
+                    chars[index:index + 2] = [" "] * len(chars[index:index + 2])
+                    index += 2
+                    continue
+                if char == '"':
+                    quote = False
+                else:
+                    chars[index] = " "
+            elif char == "\\":
+                index += 2
+                continue
+            elif char == '"' and (index == 0 or line[index - 1] in " \t{[;"):
+                quote = True
+            elif tcl_comment(line, index):
+                chars[index:] = [" "] * (len(chars) - index)
+                break
+            index += 1
+        out.append("".join(chars))
+    return out
+
+
 def make_comment(line, index):
     return line[index] == "#" and (index == 0 or line[index - 1] != "\\")
 
@@ -139,6 +179,8 @@ def contexts(kind, text):
         return masked_lines(text, tcl_comment, strings=False)
     if kind == "make":
         return masked_lines(text, make_comment, strings=False)
+    if kind == "tcl":
+        return tcl_code_lines(text)
     raise ValueError(kind)
 
 
@@ -337,6 +379,57 @@ def ternary_start(code, question):
     return None
 
 
+# TCL OPERATORS
+# Integers that name a regular expression's range ([0-9]), a format's
+# precision (%.4f) or part of a name or a decimal are left alone.
+TCL_INTEGER = re.compile(r"(?<![\w$.:\\\[%])(?<!\d-)(\d+)(?![\w.:-])")
+TCL_COMPARISON = re.compile(r"(?<![<>=!-])(<=|>=|==|!=|<|>)(?![<>=])")
+TCL_WORD_TEST = re.compile(r"(?<![\w$:-])(eq|ne)(?![\w:(])")
+TCL_CONDITION = re.compile(r"(?<![\w$:])(if|elseif|while)\s+\{")
+
+
+def tcl_sites(operator, line, code):
+    sites = []
+    if operator == "cmp":
+        for match in TCL_COMPARISON.finditer(code):
+            sites.append(Site(match.start(), match.end(), COMPARISON_SWAP[match.group(1)]))
+    elif operator in ("int+1", "int-1"):
+        for match in TCL_INTEGER.finditer(code):
+            value = int(match.group(1)) + (1 if operator == "int+1" else -1)
+            if value >= 0:
+                sites.append(Site(match.start(1), match.end(1), str(value)))
+    elif operator == "and-or":
+        for match in re.finditer(r"&&|\|\|", code):
+            sites.append(Site(match.start(), match.end(), "||" if match.group() == "&&" else "&&"))
+    elif operator == "eq-ne":
+        for match in TCL_WORD_TEST.finditer(code):
+            sites.append(Site(match.start(), match.end(), "ne" if match.group(1) == "eq" else "eq"))
+    elif operator == "not":
+        # A negation goes, or a whole condition on one line is negated.
+        for match in re.finditer(r"!(?!=)", code):
+            sites.append(Site(match.start(), match.end(), ""))
+        for match in TCL_CONDITION.finditer(code):
+            close = matching_brace(code, match.end() - 1)
+            if close is None:
+                continue
+            condition = line[match.end():close]
+            if condition.strip() and not condition.lstrip().startswith("!"):
+                sites.append(Site(match.end(), close, f"!({condition})"))
+    return sites
+
+
+def matching_brace(code, open_index):
+    depth = 0
+    for index in range(open_index, len(code)):
+        if code[index] == "{":
+            depth += 1
+        elif code[index] == "}":
+            depth -= 1
+            if depth == 0:
+                return index
+    return None
+
+
 # CONSTRAINT AND FLOW SETTING OPERATORS
 NUMBER = re.compile(r"(?<![\w.$*/\[:-])(\d+(?:\.\d+)?)(?![\w.\]*:\[])")
 # Dropping a variable or a sourced file breaks every later line, so those are left alone.
@@ -396,6 +489,8 @@ def sites_for(operator, kind, lines, context, row):
         return python_sites(operator, line, context[row])
     if kind == "sv":
         return sv_sites(operator, line, context[row])
+    if kind == "tcl":
+        return tcl_sites(operator, line, context[row])
     previous = context[row - 1] if row else ""
     return flow_sites(operator, kind, line, context[row], previous)
 

@@ -43,6 +43,7 @@ class Step:
     product: str = ""                           # a build folder that a row may take from the baseline
     reads: tuple = ()                           # target files that the product depends on
     reduced_start: bool = False                 # reads the reduced start of make reduced
+    module: str = ""                            # dotted module of a test script, for its test ids
 
 
 @dataclass
@@ -62,9 +63,22 @@ class Outcome:
 def pytest_step(folder):
     # The conftest's own basetemp needs build/unittest, which a fresh checkout lacks.
     # One folder a run, since both folders hold test modules of one name.
-    label = "pytest-" + Path(folder).name
+    label = "pytest-" + Path(folder).stem
     return Step(label, [PYTHON, "-m", "pytest", "-q", "-p", "no:cacheprovider", "--basetemp",
                         f"build/faults-{label}", "--junitxml", "{log}.xml", folder], "pytest")
+
+
+# A judging tool's test script runs every test_ function itself and prints
+# PASS or FAIL for each. The same functions collect under pytest, which runs
+# a new failure again.
+def script_step(path):
+    module = path.removesuffix(".py").replace("/", ".")
+    return Step("script-" + Path(path).stem, [PYTHON, "-u", path], "tests", module=module)
+
+
+def tiny_place_step():
+    return Step("place", ["make", "-C", "tests/cases/tiny", "place"], "flow", product="build/tiny",
+                reads=("tests/cases/tiny/config.mk", "tests/cases/tiny/constraint.sdc"))
 
 
 # The early sign-off reads the copy's SDC against the unmutated tree's
@@ -114,9 +128,10 @@ def file_hash(path):
 CHECKS = {
     "unit": Check([pytest_step("tests/unit"), pytest_step("tests/dev")], timeout=900),
     "smoke": Check([Step("smoke", ["make", "-C", "tests/cases/vector_unit", "smoke"], "smoke")], timeout=1500),
-    "tiny": Check([Step("place", ["make", "-C", "tests/cases/tiny", "place"], "flow", product="build/tiny",
-                        reads=("tests/cases/tiny/config.mk", "tests/cases/tiny/constraint.sdc")),
-                   pytest_step("tests/integration")], timeout=2400),
+    "tiny": Check([tiny_place_step(), pytest_step("tests/integration")], timeout=2400),
+    "repair-tiny": Check([tiny_place_step(), pytest_step("tests/integration/test_repair_hold_tiny.py")],
+                         timeout=1800),
+    "rule-spacing": Check([tiny_place_step(), script_step("tests/tools/test_rule_spacing.py")], timeout=1800),
     "vector-reduced": Check([early_step()], timeout=900),
 }
 
@@ -134,6 +149,20 @@ def judge_pytest(code, log):
     if not failed:
         return Outcome("broken", "pytest exit 1 with no failed test")
     return Outcome("fail", f"{len(failed)} failed", frozenset(failed))
+
+
+def judge_tests(code, log, module):
+    lines = Path(log).read_text(errors="replace").splitlines()
+    passed = [line.split()[1] for line in lines if line.startswith("PASS test_") and len(line.split()) == 2]
+    failed = [line.split()[1] for line in lines if line.startswith("FAIL test_") and len(line.split()) == 2]
+    total = next((line for line in reversed(lines) if line.endswith(" failed") and line.split()[0].isdigit()), "")
+    if not total or int(total.split()[0]) != len(failed) or not passed + failed:
+        return Outcome("broken", f"exit {code} without a whole PASS and FAIL list")
+    if code == 0 and not failed:
+        return Outcome("pass", f"{len(passed)} tests passed")
+    if code == 1 and failed:
+        return Outcome("fail", f"{len(failed)} failed", frozenset(f"{module}::{name}" for name in failed))
+    return Outcome("broken", f"exit {code} with {len(failed)} failed")
 
 
 def judge_smoke(code, log):
@@ -185,6 +214,8 @@ def run_check(name, tree, log_stem, baseline_tree=None, changed="", built=None):
         return Outcome("no-check", check.pending)
     environment = dict(os.environ, PYTHONPATH=os.pathsep.join(
         [str(tree)] + ([os.environ["PYTHONPATH"]] if os.environ.get("PYTHONPATH") else [])))
+    # The judging tests' work folder must be the copy's own.
+    environment.pop("JUDGING_WORK", None)
     deadline = time.monotonic() + check.timeout
     outcome = Outcome("pass", "every step passed")
     broken = []
@@ -222,8 +253,11 @@ def run_check(name, tree, log_stem, baseline_tree=None, changed="", built=None):
                 os.killpg(process.pid, signal.SIGKILL)
                 process.wait()
                 return Outcome("broken", f"{step.label} timed out after {check.timeout} s")
-        result = JUDGES[step.judge](code, log if step.judge == "pytest" else f"{log}.log")
-        if step.judge != "pytest" and result.status != "pass":
+        if step.judge == "tests":
+            result = judge_tests(code, f"{log}.log", step.module)
+        else:
+            result = JUDGES[step.judge](code, log if step.judge == "pytest" else f"{log}.log")
+        if step.judge not in ("pytest", "tests") and result.status != "pass":
             return result
 
         # Every test folder runs, so that failures add up across them, and a
@@ -258,9 +292,19 @@ def failing_again(tests, tree):
     if not nodes:
         return set()
     report = tree / "build" / "faults-again.xml"
-    subprocess.run([PYTHON, "-m", "pytest", "-q", "-p", "no:cacheprovider", "--basetemp", "build/faults-again",
-                    "--junitxml", str(report), *nodes], cwd=tree, capture_output=True, timeout=900,
-                   env=dict(os.environ, PYTHONPATH=str(tree)))
+    environment = dict(os.environ, PYTHONPATH=str(tree))
+    environment.pop("JUDGING_WORK", None)
+    process = subprocess.Popen([PYTHON, "-m", "pytest", "-q", "-p", "no:cacheprovider", "--basetemp",
+                                "build/faults-again", "--junitxml", str(report), *nodes], cwd=tree,
+                               env=environment, stdout=subprocess.DEVNULL, stderr=subprocess.DEVNULL,
+                               start_new_session=True)
+    try:
+        process.wait(timeout=900)
+    except subprocess.TimeoutExpired:
+        # No test is confirmed, so the row is unjudged rather than caught.
+        os.killpg(process.pid, signal.SIGKILL)
+        process.wait()
+        return set()
     if not report.exists():
         return set()
     failed = set()
