@@ -308,6 +308,33 @@ def new_beside_clock():
     return first_copy("new_beside_clock", candidates(), claim)
 
 
+def new_touching_clock():
+    """A new net whose wire runs along a clock wire with their edges touching."""
+    layout = base_layout()
+
+    def candidates():
+        for clock in layout.rule_nets():
+            for layer, _, ends in layout.nets[clock].segments:
+                wires = layout.layers[layer]
+                low, high = along_range(layout, layer, ends)
+                if layer == "M1" or not layout.straight(layer, ends) or high - low < 4 * wires.pitch:
+                    continue
+                _, across = layout.axes(layer)
+                for side in (1, -1):
+                    edit = wire_edit(layout, "rule_spacing_touch", layer, ends[across] + side * wires.width,
+                                     low + wires.pitch, high - wires.pitch)
+                    yield [edit], {"net": "rule_spacing_touch", "clock": clock, "layer": layer}
+
+    def claim(after, facts, kinds, pairs, violations):
+        assert kinds == {facts["net"]: "ordinary"}, kinds
+        assert any(pair.other == facts["clock"] for pair in violations), violations
+        nearest = min(distance(box, other) for kind, on, box in after.nets[facts["net"]].shapes
+                      for name, other in after.boxes(on) if name == facts["clock"])
+        assert nearest == 0, f"the new wire lies {nearest} dbu from the clock wire, not touching it"
+
+    return first_copy("new_touching_clock", candidates(), claim)
+
+
 def rerouted_signal(name, offset_of, claim_geometry):
     """An existing signal net moved across its layer toward a clock wire two tracks
     away, keeping its wire entry count."""
@@ -629,6 +656,17 @@ def test_new_wire_beside_clock_fails():
                         layout.layers[layer].spacing, layout.rule_spacing(facts["clock"], layer))
     assert layer in by_name(result["layers"], key="layer"), result["layers"]
     assert_stamped(out, before=base(), after=copy)
+
+
+def test_touching_wire_reads_zero():
+    # Edges that touch are 0 um apart, not a grid step.
+    layout = base_layout()
+    copy, facts = new_touching_clock()
+    status, output, result, out = rule_spacing("touching", base(), copy)
+    assert_verdict(status, output, 1, "RULE SPACING FAIL")
+    assert_result(result, base(), copy, "fail")
+    assert_worst_result(result, layout, (facts["net"], facts["clock"]), facts["layer"], 0,
+                        layout.rule_spacing(facts["clock"], facts["layer"]))
 
 
 def test_unnamed_reroute_fails():
