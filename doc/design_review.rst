@@ -237,3 +237,79 @@ in the same way by one reviewer with no part in it.
      - the load-store unit's Size section; its release run record
        (``runs/2026-12-24-load-store-unit-release-2.0.md``: 16,725 cells, 0.24
        of the vector unit's, detailed route at 9.9 GB at its peak)
+
+Release 2.1
+-----------
+
+The plan's section on the clock rules in the repair's route and on building
+every block from one commit was reviewed in the same way by one reviewer
+with no part in it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 22
+     - The route's repair iterations rip up the nets of a marker, clock nets
+       among them, and with the rules off a clock net can be rerouted at the
+       LEF's spacing beside a functional wire. A measurement that compares
+       changed nets with rule nets only meets the clock net's own wire at
+       distance 0, or, leaving it out, never measures it against the signal
+       wire beside it.
+     - high
+     - The pass fails when a rule net's wires differ after its route, unless
+       it names the net and its own spacing check passes it. The measurement
+       checks each changed rule net against every other wire.
+     - ``tests/tools/test_rule_spacing.py::test_clock_net_at_lef_spacing_fails``;
+       ``tests/integration/test_repair_hold_rules.py`` (``test_rule_net_lines_agree_with_the_geometry``,
+       ``test_rule_net_inside_its_spacing_fails_with_status_1``); the rule spacing bar of every hodden branch in the
+       release 2.1 run records
+   * - 23
+     - After DRT-1231 the pass reroutes the named pin's net (the scan enable
+       net, across the die), which is in no change list, and a net rerouted
+       one track over keeps its wire entry count, so neither is named. A
+       measurement fed from the pass's lists never sees them.
+     - high
+     - The measurement finds changed nets itself by comparing every net's
+       wire geometry before and after the pass. The pass compares geometry
+       too.
+     - ``tests/tools/test_rule_spacing.py::test_unnamed_reroute_fails``
+   * - 24
+     - The measurement reads the rules from the database it judges. A pass
+       that fails to put the rules back leaves no rule net, so the bar reads
+       0 and passes. A rule that the pass gives its own nets makes a two-cell
+       delay string fail with no clock wire near.
+     - medium
+     - Rule nets and spacings come from the routed database before the pass.
+       Fewer rule nets or changed rules fail. The pass's own ruled nets count
+       as ordinary nets.
+     - ``tests/tools/test_rule_spacing.py`` (``test_rules_left_off_fail``,
+       ``test_other_rule_fails``, ``test_narrowed_rule_fails``,
+       ``test_own_rule_net_is_ordinary``)
+   * - 25
+     - Revision 1's stock branch rerun with today's flow can fail sign-off on
+       a shift-mode register hold miss, as the drop's stock branch did, and a
+       pending row can only land in a new commit, which then has to run all
+       three targets again (8 to 11 hours).
+     - medium
+     - Every stock-branch shift-hold failure stands in ``signoff/pending``
+       before the run (rows ``*hold/shift/*`` of both vector unit revisions),
+       because the stock stitcher never repairs shift hold. A commit that
+       changes only pending rows or documents judges again from the kept
+       databases, whose stamps match.
+     - the release 2.1 run records
+   * - 26
+     - The drop's stages are in their own work folder, and the lock for
+       detailed routing was per work folder, so revision 1's and the drop's
+       full-size routes could run at once (2 x 22 GB on a 48 GB machine).
+     - medium
+     - One lock for detailed routing and repair over the whole build folder
+       (``build/locks``) for every full-size block and revision.
+     - ``tests/flow/test_orfs_stages.py`` (``test_shared_lock_dir_serializes_two_work_folders``,
+       ``test_full_size_targets_of_every_block_and_revision_share_the_build_lock``);
+       the release 2.1 run records

@@ -796,51 +796,147 @@ the whole core after it, as the flow routes before it fills. With the fill in
 place a fresh detailed-route session found no access point for a scan flop's
 SE pin beside a decap cell (DRT-1231) on the full-size tool branch. The fill
 goes before the edits because the placer keeps the cells that it read at its
-first call, and would take fill removed later as still there. Those nets lose their detailed
-wires, and the detailed router, which keeps routed nets through its first
-three iterations (0 to 2), routes them. The router stops as soon as it has
-no marker left, so a clean ECO route ends there and no other net changes.
-A route that still has markers goes on into the router's repair iterations,
-up to ``--route-iterations`` (16, the flow's own cap). Those rip up the nets
-of each marker, another net among them where a marker joins it to one of the
-pass's, and price fixed shapes such as the power grid above wires, which the
-first three do not: with the route stopped after its third iteration, as it
-was before, a scan enable net routed afresh after DRT-1231 (below) kept two
-shorts to VDD on M3 on the netlist drop's full-size stock specification
-branch, and the pass failed. A fresh
-detailed-routing session reports spacing violations of its own on every
-clock net that has a non-default rule (36 to 59 on the tiny block, 193 on
-the full-size stock specification branch, with or without an edit), and
-reroutes around them, so the rules are taken off the nets for the route and
-put back after it. The tiny block's route then reports none. Because the
-route stops early, it can leave Recheck markers, which ask a later iteration
-to check an area again and are no violation in themselves (six on the net of
-a rerouted SE pin at full size). Their boxes, grown by 1 um and joined where
-they overlap, are checked by the router's checker (``drt::check_drc``), whose
-markers count in their place. The report names every net outside the edit
-whose wiring changed, and counts the violations on edited or rerouted nets
-and added cells apart from the others. That count must be zero. A rerouted
-net is no failure of the pass by itself: its delay is in the pass's own
-timing of the next round, and sign-off judges the functional timing and the
-routing of the final database.
+first call, and would take fill removed later as still there. The nets that
+the edits change lose their detailed wires and are routed again. These nets,
+with the nets routed afresh after DRT-1231 (below), are the pass's nets.
 
 The router can still stop in its first iteration with DRT-1231 on a pin of a
 net that no edit touched (a scan flop's SE pin on the full-size tool branch,
-with the fill out and the rules off). The pass then names that pin in
-``reroute_pins.txt``, and runs the round's edits and route again in a new
-session, in which the net of every pin named so far in the pass loses its
-wires too and is routed afresh, as sign-off's notes advise (Tool traps
-between a stock flow and sign-off, section asap7 at 20,000 cells and more).
-A round is tried at most four
-times, and a pin that stops the route a second time fails the pass with
-``E_TOOL``. The report lists the pins, and these nets are not counted among
-the other nets whose wiring changed.
-
-The block is then extracted and timed again.
+with the fill out). The pass then names that pin in ``reroute_pins.txt``, and
+runs the round's edits and route again in a new session, in which the net of
+every pin named so far in the pass loses its wires too and is routed afresh,
+as sign-off's notes advise (Tool traps between a stock flow and sign-off,
+section asap7 at 20,000 cells and more). A round is tried at most four times
+in each rule mode (below), and a pin that stops the route a second time fails
+the pass with ``E_TOOL``. The report lists the pins. After the route the
+block is extracted and timed again.
 
 Dont-touch and SRAM boundary cells keep their place and master. Where the
 endpoint's cell, the driving cell or the net is dont-touch, the cell is
 lifted for the edit and restored in the same change list.
+
+Rules in the ECO route
+~~~~~~~~~~~~~~~~~~~~~~
+
+A rule net is a net that has a non-default rule in the round's input
+database. The tree stage gives the upper clock nets such a rule, with the LEF
+width and twice the LEF spacing on every layer. The router tapers a rule
+net's wires near its pins, routing them there at the LEF width and spacing,
+and writes those paths without the rule. A new detailed-routing session reads
+every wire of a rule net as ruled and untapered, so it reports spacing
+violations of its own at those pin stubs before any edit, and its repair
+iterations rip the rule nets up. The router's checker (``drt::check_drc``)
+never checks a non-default rule's spacing, so it reports none of them.
+
+The route therefore keeps every rule in force and never rips up a net that
+has wires. The router runs in single steps (``detailed_route
+-single_step_dr``, then ``drt::step_dr`` for each step), every step in its
+incremental rip-up mode, in which only nets without wires at the start of
+the session are routed and ripped up. Step k takes the router's own costs for
+its iteration k:
+
+========= ================ =============== ======== =========== ================ ============
+step k    offset           maze iterations DRC cost marker cost fixed-shape cost guides
+========= ================ =============== ======== =========== ================ ============
+0, 1, 2   0, -2, -5        3               8        0, 8, 8     8                followed
+3 to 9    0 to -6          8               8        32          16               not followed
+10 and on -((k - 3) mod 7) 8               16       32          16               not followed
+========= ================ =============== ======== =========== ================ ============
+
+Every step has size 7 and marker decay 0.95. From step 1 on, the router's
+markers after the step are read, and the steps end as soon as no marker
+other than a Recheck marker has a net of the pass or an added cell among its
+sources, or the router reports no marker, or step ``--route-iterations`` is
+done. When the router reports no marker after step 0, the steps end there.
+The pass's nets are routed with every rule net's spacing kept from every
+wire of that net, its pin stubs included.
+
+When markers on the pass's nets or cells remain after the last step, the
+router cannot route those nets within the rules without moving other nets.
+The ECO step then stops with ``E_RULE_ROUTE`` and writes nothing, and the
+pass routes the round again in a new session with a rule of its own:
+
+- every rule net loses its rule for the route, except a rule net that the
+  pass routes afresh, which keeps its own,
+- every other net of the pass gets the rule ``hodden_hold_spacing``, whose
+  width on each routing layer is the LEF width and whose spacing is the
+  largest that the LEF or any rule of the block gives that layer,
+- the route is a plain ``detailed_route`` up to iteration
+  ``--route-iterations``, whose repair iterations may rip up any net,
+- after the route ``hodden_hold_spacing`` comes off the pass's nets and every
+  rule net gets its rule back.
+
+``hodden_hold_spacing`` stays defined in the block, since the paths of the
+new wires name it, but no net has it after the pass. The router tapers these
+nets near their own pins as it does the clock nets, so at a pin a new wire
+can lie at the LEF spacing beside a rule net's wire. ``E_RULE_ROUTE`` is only
+passed between the ECO step and the pass, and the pass never ends with it.
+
+Rule nets and other nets after the route
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Before the route the pass records the wiring of every net that has detailed
+routing as a set of rectangles in database units: each wire segment, the
+metal and cut boxes of each via, and each patch rectangle that the router
+added to a wire. It records them again after the route. A
+net whose set differs has been rerouted, whatever its wire entry count, and
+the wire encoding itself is not compared, as the router writes every net
+back. In doing so it puts a rule net's rule on all of its paths, the
+tapered pin stubs included, while their rectangles stay the same.
+
+A rule net that was rerouted, one that the pass routed afresh included, is
+named, and its spacing is checked. Its new rectangles are those not in its
+set before the route. On each routing layer that its rule names, the
+Euclidean edge-to-edge distance from each new rectangle to every rectangle of
+every other net's detailed routing after the route must be at least the
+rule's spacing on that layer. Power and ground special wiring, pins and
+obstructions are not part of the check. The log and the report give one line
+for each such net, in one of these forms. A passed line names the closest
+other wire within twice the rule's spacing, or says that there is none. A
+failed line names a wire of another net inside the spacing, the closest one
+to the first new rectangle that has such a wire. D and S are in microns.
+
+::
+
+    hodden repair-hold: rule net rerouted NAME, spacing check passed, N new rectangles, closest OTHER at D um on LAYER against S um
+    hodden repair-hold: rule net rerouted NAME, spacing check passed, N new rectangles, no other wire within twice the rule's spacing
+    hodden repair-hold: rule net rerouted NAME, spacing check failed, OTHER at D um on LAYER against S um
+
+followed by ``hodden repair-hold: R rule nets rerouted, F of them inside
+their rule's spacing``. A failed check makes the exit status 1. A rerouted
+rule net whose check passes does not change it.
+
+Every other net that was rerouted and is not one of the pass's nets is
+named on a line ``hodden repair-hold: other net rerouted NAME``. Such a net
+is no failure of the pass by itself: its delay is in the pass's own timing
+of the next round, and sign-off judges the functional timing and the routing
+of the final database.
+
+Violations
+~~~~~~~~~~
+
+Because the route can stop before the router's last iteration, it can leave
+Recheck markers, which ask a later iteration to check an area again and are
+no violation in themselves (six on the net of a rerouted SE pin at full
+size). Their boxes, grown by 1 um and joined where they overlap, are checked
+by the router's checker, whose markers count in their place. A violation is
+the pass's own when one of its sources is a net of the pass, a rerouted other
+net or an added cell, and the count of these must be zero. The line
+``hodden repair-hold: K routing violations on rule nets, supply nets and
+cells alone`` counts the others whose net sources are all rule nets or
+supply nets. With the rules in force these include the router's markers at
+the rule nets' pin stubs described above (53 of 57 after the repair of the
+block that ``tests/cases/tiny/repair_hold.sh`` routes).
+
+Route time
+~~~~~~~~~~
+
+The report gives the line ``ECO route N s of the pass's M s`` after its
+lines on each round's ECO route, and the pass prints it as it ends. N is the sum over the rounds of the time from
+the start of incremental global routing to the write of the routed database
+in the round's last session, and of the whole time of every session of the
+round that stopped with DRT-1231 or ``E_RULE_ROUTE``. M is the time of the
+whole pass.
 
 Margin
 ~~~~~~
@@ -885,11 +981,13 @@ the delay cells' places of ``repaired.odb``. Routing is not part of it.
 ``report.txt`` gives the cells added, for each round the worst scan hold
 slack and the count under the margin and under zero, the worst setup slack,
 the setup misses and hold misses that the pass created, the detailed
-router's violations (all, and those on edited or rerouted nets and added
-cells), the router's iterations and the other nets it rerouted, by name,
-every endpoint under the margin with its slack
-before and after, its string and the reason it is left, the comparison with
-sign-off, and the time of each step.
+router's violations (all, those on edited or rerouted nets and added
+cells, and those on rule nets and supply nets alone), the rule mode of each
+round's route (rules in force with its router steps, or the pass's own rule),
+the router's iterations, the other nets it rerouted and the rule nets it
+rerouted with their spacing checks, by name, every endpoint under the margin
+with its slack before and after, its string and the reason it is left, the
+comparison with sign-off, the time of each step, and the route time line.
 
 ================ ==============================================================
 reason           meaning
@@ -902,8 +1000,9 @@ reason           meaning
 ================ ==============================================================
 
 Exit status is 0 when every scan endpoint meets the margin after the last
-round and the pass created no setup or hold miss and no violation on an
-edited or rerouted net or an added cell. Otherwise it is 1, and the
+round, the pass created no setup or hold miss and no violation on an
+edited or rerouted net or an added cell, and every rule net that a round
+rerouted passed its spacing check. Otherwise it is 1, and the
 database, list and report are still written. Errors give status 2, write nothing and leave the input database as
 it was. Besides ``E_INPUT``, ``E_SPEC``, ``E_TOOL`` and ``E_REPLAY``:
 

@@ -336,6 +336,9 @@ file                       written by                       contents
                                                             extraction (round 0 extracts only)
 ``eco_N_try_K.log``        repair-hold                      try K of round N, after the route stopped with
                                                             DRT-1231 on the pins in ``reroute_pins.txt``
+``eco_N_own_rule.log``     repair-hold                      round N routed again with the pass's own rule,
+                                                            after the route with the rules in force left
+                                                            violations on the pass's nets
 ``reroute_pins.txt``       repair-hold                      pins whose nets were routed afresh after DRT-1231
 ``timing_N_*.log``         repair-hold                      openroad log of round N's timing at each corner
 ========================== ================================ ==================================================
@@ -390,12 +393,16 @@ The repair-hold report gives the cells added and, for each round, the worst
 scan hold slack, the counts under the margin and under zero, the worst setup
 slack, the misses that the pass created and the detailed router's violation
 count. Only violations on edited nets and cells count against the pass;
-any others are counted apart. The report lists
-every hold endpoint under the margin in the first round, scan or not, with
-its kind, its slack before and after and the string of delay cells added. The
-change list, replayed on the input database, gives the repaired netlist and
-the delay cells' places but not the routing. An endpoint still under the
-margin at the end has a reason:
+any others are counted apart. It also gives, for each round, how the clock
+nets' non-default rules were treated in the ECO route, every rule net whose
+wiring the route changed with the result of its spacing check, and at the end
+the ECO route's time beside the pass's (``ECO route N s of the pass's M s``).
+
+The report lists every hold endpoint under the margin in the first round,
+scan or not, with its kind, its slack before and after and the string of
+delay cells added. The change list, replayed on the input database, gives
+the repaired netlist and the delay cells' places but not the routing. An
+endpoint still under the margin at the end has a reason:
 
 ============ ====================================================== ===============================================
 reason       meaning                                                action
@@ -407,6 +414,27 @@ reason       meaning                                                action
 ``length``   the deficit needs more cells than ``--max-cells``      raise ``--max-cells``, or look at the skew
 ``rounds``   still under the margin after the last round            rerun on ``repaired.odb``
 ============ ====================================================== ===============================================
+
+We route the repair with the clock rules in force whenever the router can.
+The rules stay on, the router runs step by step in its incremental mode, and
+no net that already has wires is ripped up, so the clock nets cannot move and
+every new wire keeps each clock rule's spacing. A plain route cannot do this.
+The router reads the flow's clock wiring back without the taper at its pins,
+reports spacing violations there before any edit (44 on the tiny block), and
+its repair iterations then reroute the clock nets (seven of the tiny block's
+twelve rule nets moved in a plain route with no edit at all). Only when the
+stepped route leaves a violation on the pass's own nets or cells does the
+pass route the round again with the clock rules off and its own rule,
+``hodden_hold_spacing``, on its nets. That rule's spacing on each layer is
+the widest of the block's rules, so new wires still keep the clock spacing,
+except at their own pins, where the router tapers them. The report says which
+way each round was routed. A clock net that a round rerouted is named, and
+the pass exits with 1 when any of its new wires lies closer to another net's
+wire than its rule allows. The price is router time. A step with the rules
+in force took about twice the CPU time of an iteration with them off on the
+tiny block and a third more on the full-size vector unit, and the route
+always takes at least two steps, so the full-size ECO route of one round
+went from 378 s to 882 s.
 
 Exit status and errors
 ----------------------
@@ -824,9 +852,14 @@ worst scan hold slack is +6.3 ps and the worst scan setup slack at the slow
 corner is 416.5 ps. The 28 hold misses at the SRAM's inputs are functional
 paths and are reported as ``not_scan``. In that trial the ECO route
 reported 59 spacing violations, each on a clock tree net with a non-default
-rule and none on an edited net or cell, so the pass exited with 0. The pass
-now takes those rules off for its route, and the tiny block's route reports
-no violation.
+rule and none on an edited net or cell, so the pass exited with 0. These are
+the router's own markers at the clock nets' pin stubs (see the repair-hold
+report above). The pass now keeps the rules in force for its route. On the
+block that ``tests/cases/tiny/repair_hold.sh`` stitches and routes, the route
+took two router steps and left 57 violations, 53 of them on rule nets,
+supply nets and cells alone and none on an edited net or cell, and neither
+a clock net nor any other net was rerouted. The walkthrough above has not
+been rerun since that change.
 
 The rerun of global placement gives the same database byte for byte, so the
 replay applies all 73 edits and gives exactly the stitched database.

@@ -32,6 +32,10 @@ ECO_TIMEOUT_S = 4 * 3600                        # detailed routing visits the wh
 # A pin that loses its access point in the ECO route (DRT-1231) has its net
 # routed afresh in a new try of the round, at most this many times a round.
 ACCESS_RETRIES = 3
+# The ECO step's refusal when its route with the rules in force leaves
+# violations on the pass's nets, so the round is routed again with a rule of
+# the pass's own.
+RULE_ROUTE_ERROR = "E_RULE_ROUTE"
 ACCESS_ERROR = re.compile(r"^\[ERROR DRT-1231\] Pin (\S+) does not have access point", re.M)
 ROUTER_ITERATION = re.compile(r"^\[INFO DRT-0195\] Start (\d+)(?:st|nd|rd|th) .*iteration", re.M)
 WINDOW_HALF_WIDTH_UM = 1.5
@@ -587,6 +591,62 @@ def route_with_access_retries(attempt, log_for, reroute: list[str], pins_file: P
             pins_file.write_text("".join(line + "\n" for line in reroute))
 
 
+def route_with_rule_fallback(attempt, log_for, reroute: list[str], pins_file: Path):
+    """Route a round with the rules in force, and again with the pass's own rule if that leaves violations.
+
+    attempt(log, mode) runs the ECO step and log_for(tries, mode) names its
+    log, mode being "keep" or "own". Returns the mode of the route that was
+    kept, its stopped tries as (pin, seconds), and the seconds of the route
+    with the rules in force when it was given up, as a list of none or one.
+    """
+    begin = time.monotonic()
+    try:
+        return "keep", route_with_access_retries(lambda log: attempt(log, "keep"),
+                                                 lambda tries: log_for(tries, "keep"), reroute, pins_file), []
+    except HoddenError as error:
+        if error.code != RULE_ROUTE_ERROR:
+            raise
+    abandoned = [time.monotonic() - begin]
+    stopped = route_with_access_retries(lambda log: attempt(log, "own"), lambda tries: log_for(tries, "own"),
+                                        reroute, pins_file)
+    return "own", stopped, abandoned
+
+
+def read_eco_log(text: str) -> dict:
+    """The ECO step's own report lines; the counts are missing when the step routed nothing."""
+    facts: dict = {}
+    routing = re.findall(r"^hodden repair-hold: routing (\d+) ms", text, re.M)
+    if routing:
+        facts["routing_s"] = int(routing[0]) / 1000.0
+    drc = re.findall(r"^hodden repair-hold: (\d+) routing violations after the ECO route, (\d+) on", text, re.M)
+    others = re.findall(r"^hodden repair-hold: (\d+) other nets rerouted", text, re.M)
+    if drc and others:
+        iterations = [int(value) for value in ROUTER_ITERATION.findall(text)]
+        facts.update({"all": int(drc[0][0]), "edited": int(drc[0][1]), "rerouted": int(others[0]),
+                      "rerouted_nets": re.findall(r"^hodden repair-hold: other net rerouted (\S+)$", text, re.M),
+                      "router_iterations": max(iterations) + 1 if iterations else 0})
+    recheck = re.findall(r"^hodden repair-hold: (\d+) Recheck markers in (\d+) areas", text, re.M)
+    if recheck:
+        facts["recheck_markers"] = int(recheck[0][0])
+    on_rules = re.findall(r"^hodden repair-hold: (\d+) routing violations on rule nets, supply nets and cells alone",
+                          text, re.M)
+    if on_rules:
+        facts["on_rule_nets"] = int(on_rules[0])
+    kept = re.findall(r"^hodden repair-hold: rules kept in force on (\d+) nets for the route, (\d+) router steps",
+                      text, re.M)
+    taken = re.findall(r"^hodden repair-hold: rules taken off (\d+) nets for the route, "
+                       r"hodden_hold_spacing on (\d+) nets of the pass", text, re.M)
+    if kept:
+        facts["rule_nets"], facts["router_steps"] = int(kept[0][0]), int(kept[0][1])
+    if taken:
+        facts["rules_taken_off"], facts["own_rule_nets"] = int(taken[0][0]), int(taken[0][1])
+    moved = re.findall(r"^hodden repair-hold: rule net rerouted (\S+), spacing check (passed|failed)(.*)$", text, re.M)
+    if drc and others:
+        facts["rule_nets_rerouted"] = [{"net": name, "passed": verdict == "passed", "check": f"{verdict}{rest}"}
+                                       for name, verdict, rest in moved]
+    return facts
+
+
 def repair_hold_pass(args) -> int:
     from hodden.cli import TCL_DIR, _input_file, _same_file, _toml_as_json, publish, run_openroad, staging
     from hodden.library import load_library
@@ -637,6 +697,7 @@ def repair_hold_pass(args) -> int:
     steps: list[tuple[str, float]] = []
     violations: dict[int, dict] = {}
     reroute: list[str] = []
+    route_seconds: list[float] = []
 
     with staging(out) as stage:
         _toml_as_json(library_path, stage / "library.json")
@@ -655,41 +716,42 @@ def repair_hold_pass(args) -> int:
                          "HODDEN_LIBERTY": " ".join(liberty["fast"]),
                          "HODDEN_REROUTE_PINS": str(stage / "reroute_pins.txt") if reroute else ""}
 
-            def attempt(log: Path) -> None:
+            def attempt(log: Path, mode: str) -> None:
                 if reroute:
                     variables["HODDEN_REROUTE_PINS"] = str(stage / "reroute_pins.txt")
+                variables["HODDEN_RULE_MODE"] = mode
                 run_openroad(TCL_DIR / "repair_hold_eco.tcl", variables, log, expect=spef, timeout=ECO_TIMEOUT_S)
 
-            def log_for(tries: int) -> Path:
-                return stage / (f"eco_{number}.log" if tries == 0 else f"eco_{number}_try_{tries + 1}.log")
+            def log_for(tries: int, mode: str) -> Path:
+                name = f"eco_{number}" + ("_own_rule" if mode == "own" else "")
+                return stage / (f"{name}.log" if tries == 0 else f"{name}_try_{tries + 1}.log")
 
             begin = time.monotonic()
+            abandoned = []
+            mode = "keep"
             if changes:
-                stopped = route_with_access_retries(attempt, log_for, reroute, stage / "reroute_pins.txt")
+                mode, stopped, abandoned = route_with_rule_fallback(attempt, log_for, reroute,
+                                                                    stage / "reroute_pins.txt")
+                abandoned = [(f"round {number} ECO route with the rules in force left violations on the "
+                              f"pass's nets, routed again with a rule of the pass's own", seconds)
+                             for seconds in abandoned]
             else:
-                attempt(log_for(0))
+                attempt(log_for(0, mode), mode)
                 stopped = []
             for pin, seconds in stopped:
                 steps.append((f"round {number} ECO route stopped with DRT-1231 at {pin}", seconds))
-            log = log_for(len(stopped))
+            steps.extend(abandoned)
+            log = log_for(len(stopped), mode)
             seconds = time.monotonic() - begin
-            seconds -= sum(value for _, value in stopped)
-            text = log.read_text()
-            routing = re.findall(r"^hodden repair-hold: routing (\d+) ms", text, re.M)
-            drc = re.findall(r"^hodden repair-hold: (\d+) routing violations after the ECO route, (\d+) on", text, re.M)
-            others = re.findall(r"^hodden repair-hold: (\d+) other nets rerouted", text, re.M)
-            recheck = re.findall(r"^hodden repair-hold: (\d+) Recheck markers in (\d+) areas", text, re.M)
-            names = re.findall(r"^hodden repair-hold: other net rerouted (\S+)$", text, re.M)
-            iterations = [int(value) for value in ROUTER_ITERATION.findall(text)]
-            if drc and others:
-                violations[number] = {"all": int(drc[0][0]), "edited": int(drc[0][1]), "rerouted": int(others[0]),
-                                      "rerouted_nets": names,
-                                      "router_iterations": max(iterations) + 1 if iterations else 0}
-                if recheck:
-                    violations[number]["recheck_markers"] = int(recheck[0][0])
-            if routing:
-                steps.append((f"round {number} edits and ECO route", int(routing[0]) / 1000.0))
-                seconds -= int(routing[0]) / 1000.0
+            seconds -= sum(value for _, value in stopped) + sum(value for _, value in abandoned)
+            facts = read_eco_log(log.read_text())
+            if changes and "all" in facts:
+                violations[number] = dict(facts, rule_mode=mode)
+            if "routing_s" in facts:
+                steps.append((f"round {number} edits and ECO route", facts["routing_s"]))
+                seconds -= facts["routing_s"]
+                route_seconds.append(facts["routing_s"] + sum(value for _, value in stopped)
+                                     + sum(value for _, value in abandoned))
             steps.append((f"round {number} {'checks and ' if not changes else ''}extraction", seconds))
             return target, spef
 
@@ -760,6 +822,8 @@ def repair_hold_pass(args) -> int:
         data = _report_data(history, rounds, merged, left, library, scan_outs, margin, signoff, steps,
                             fast_cells, args)
         data["routing"] = {str(number): counts for number, counts in violations.items()}
+        data["eco_route_s"] = round(sum(route_seconds), 1)
+        data["pass_s"] = round(seconds, 1)
         data["access_pins"] = list(reroute)
         (stage / "report.json").write_text(json.dumps(data, indent=1) + "\n")
         (stage / "report.txt").write_text(_report_text(data))
@@ -776,10 +840,13 @@ def repair_hold_pass(args) -> int:
     scan_left = [item for item in left if item.kind != "not_scan"]
     added = sum(len(repair.names) for repair in merged)
     harm = (len(data["created_setup_misses"]) + len(data["created_hold_misses"])
-            + sum(counts["edited"] for counts in violations.values()))
+            + sum(counts["edited"] for counts in violations.values())
+            + sum(1 for counts in violations.values() for moved in counts.get("rule_nets_rerouted", [])
+                  if not moved["passed"]))
     print(f"hodden repair-hold: {len(merged)} endpoints repaired with {added} cells in {len(rounds)} rounds, "
           f"{len(scan_left)} scan endpoints under the {margin:g} ps margin, {harm} misses or "
           f"violations created, {seconds:.0f} s, written to {out}")
+    print(f"hodden repair-hold: ECO route {data['eco_route_s']:.0f} s of the pass's {seconds:.0f} s")
     return 1 if scan_left or harm else 0
 
 
@@ -898,12 +965,27 @@ def _report_text(data: dict) -> str:
             lines.append(f"  {name} {value:+.3f} ps")
     lines.append("")
     for number, counts in data.get("routing", {}).items():
-        lines.append(f"ECO route of round {number}: {counts['all']} routing violations, {counts['edited']} of them "
-                     f"on edited or rerouted nets or cells; {counts.get('router_iterations', 0)} router iterations; "
-                     f"{counts['rerouted']} other nets rerouted"
+        if counts.get("rule_mode") == "own":
+            rules = (f"rules taken off {counts.get('rules_taken_off', 0)} nets, hodden_hold_spacing on "
+                     f"{counts.get('own_rule_nets', 0)} nets of the pass")
+        else:
+            rules = (f"rules in force on {counts.get('rule_nets', 0)} nets, "
+                     f"{counts.get('router_steps', 0)} router steps")
+        moved = counts.get("rule_nets_rerouted", [])
+        lines.append(f"ECO route of round {number} ({rules}): {counts['all']} routing violations, {counts['edited']} "
+                     f"of them on edited or rerouted nets or cells; {counts.get('router_iterations', 0)} router "
+                     f"iterations; {counts['rerouted']} other nets rerouted"
                      + (f" ({', '.join(counts['rerouted_nets'])})" if counts.get("rerouted_nets") else "")
+                     + f"; {len(moved)} rule nets rerouted, {sum(1 for item in moved if not item['passed'])} of "
+                       f"them inside their rule's spacing"
+                     + (f"; {counts['on_rule_nets']} violations on rule nets, supply nets and cells alone"
+                        if "on_rule_nets" in counts else "")
                      + (f"; {counts['recheck_markers']} Recheck markers checked again"
                         if counts.get("recheck_markers") else ""))
+        for item in moved:
+            lines.append(f"  rule net rerouted {item['net']}, spacing check {item['check']}")
+    if "eco_route_s" in data:
+        lines.append(f"ECO route {data['eco_route_s']:.0f} s of the pass's {data['pass_s']:.0f} s")
     if data.get("access_pins"):
         lines.append("Pins whose nets were routed afresh after the ECO route stopped with DRT-1231 "
                      "(no access point): " + ", ".join(data["access_pins"]))
