@@ -50,6 +50,8 @@ variable               holds                                             default
 ====================== ================================================= ======================================
 ``FULL_CORES``         ORFS cores of a full-size branch                  8
 ``DRT_CORES``          cores of detailed routing and the hold repair     12
+``FULL_LOCKS``         folder of the lock that detailed routing and      ``build/locks``
+                       the hold repair of every full-size branch take
 ``FULL_WORK``          the full-size work folder                         ``build/<DESIGN>``
 ``REDUCED_WORK``       the reduced work folder                           ``build/<DESIGN>_reduced``
 ``SIGNOFF_DIR``        sign-off output, one folder per branch            ``build/signoff/<DESIGN>``
@@ -59,6 +61,11 @@ variable               holds                                             default
                        borrow report times
 ``START_RECORD``       the start's recorded sha256                       ``start.sha256`` in the block's folder
 ====================== ================================================= ======================================
+
+A full-size detailed route or hold repair takes 15 to 24 GB, so every one
+of them, of any block or revision, waits for the lock in ``FULL_LOCKS``.
+Reduced blocks take a lock in their own work folder only, so that CI's
+blocks route side by side.
 
 The vector unit keeps ``SIGNOFF_DIR`` at ``build/signoff``, where its
 earlier runs wrote. A second block must keep the default, or the branches of

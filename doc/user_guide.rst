@@ -432,9 +432,10 @@ way each round was routed. A clock net that a round rerouted is named, and
 the pass exits with 1 when any of its new wires lies closer to another net's
 wire than its rule allows. The price is router time. A step with the rules
 in force took about twice the CPU time of an iteration with them off on the
-tiny block and a third more on the full-size vector unit, and the route
-always takes at least two steps, so the full-size ECO route of one round
-went from 378 s to 882 s.
+tiny block and a third more on the full-size vector unit. The route also
+takes at least two steps wherever the clock nets' pin stubs raise markers,
+as they do on both blocks, so the full-size ECO route of one round went from
+378 s to 882 s.
 
 Exit status and errors
 ----------------------
