@@ -67,9 +67,10 @@ def candidates(files, pattern, taken, ranges=()):
 def main(argv=None):
     parser = argparse.ArgumentParser(description="Append planted-fault rows to the fault table.")
     parser.add_argument("--seed", required=True)
-    parser.add_argument("--draw", action="append", required=True, metavar="GLOB[:LINES]=N",
+    parser.add_argument("--draw", action="append", required=True, metavar="GLOB[:LINES]=N[@CHECK]",
                         help="draw N rows from the target files that match GLOB, only from lines "
-                             "FIRST-LAST (several joined by commas) when LINES is given")
+                             "FIRST-LAST (several joined by commas) when LINES is given, with CHECK "
+                             "in place of the files' own check when it is given")
     parser.add_argument("--table", type=Path, default=TABLE)
     args = parser.parse_args(argv)
 
@@ -82,8 +83,13 @@ def main(argv=None):
 
     for request in args.draw:
         pattern, _, count = request.rpartition("=")
+        count, _, check = count.partition("@")
         if not pattern or not count.isdigit():
-            parser.error(f"--draw takes GLOB[:LINES]=N, not {request!r}")
+            parser.error(f"--draw takes GLOB[:LINES]=N[@CHECK], not {request!r}")
+        if check:
+            import run
+            if check not in run.CHECKS:
+                parser.error(f"no check {check!r}; run.py has {', '.join(sorted(run.CHECKS))}")
         ranges = []
         lines = re.fullmatch(r"(.+):(\d+-\d+(?:,\d+-\d+)*)", pattern)
         if lines:
@@ -103,7 +109,7 @@ def main(argv=None):
             text = (ROOT / path).read_text().splitlines()[row]
             new_rows.append({"id": f"F{last_id + len(new_rows) + 1:03d}", "file": path, "line": row + 1,
                              "text": text, "operator": operator, "mutated": mutated,
-                             "check": operators.target(path)[1]})
+                             "check": check or operators.target(path)[1]})
             taken.add((path, text.strip()))
 
     # APPEND

@@ -60,12 +60,12 @@ class Outcome:
     failed: frozenset = frozenset()             # test ids, for pytest checks
 
 
-def pytest_step(folder):
+def pytest_step(*paths, label=""):
     # The conftest's own basetemp needs build/unittest, which a fresh checkout lacks.
     # One folder a run, since both folders hold test modules of one name.
-    label = "pytest-" + Path(folder).stem
+    label = "pytest-" + (label or Path(paths[0]).name)
     return Step(label, [PYTHON, "-m", "pytest", "-q", "-p", "no:cacheprovider", "--basetemp",
-                        f"build/faults-{label}", "--junitxml", "{log}.xml", folder], "pytest")
+                        f"build/faults-{label}", "--junitxml", "{log}.xml", *paths], "pytest")
 
 
 # A judging tool's test script runs every test_ function itself and prints
@@ -129,8 +129,10 @@ CHECKS = {
     "unit": Check([pytest_step("tests/unit"), pytest_step("tests/dev")], timeout=900),
     "smoke": Check([Step("smoke", ["make", "-C", "tests/cases/vector_unit", "smoke"], "smoke")], timeout=1500),
     "tiny": Check([tiny_place_step(), pytest_step("tests/integration")], timeout=2400),
-    "repair-tiny": Check([tiny_place_step(), pytest_step("tests/integration/test_repair_hold_tiny.py")],
-                         timeout=1800),
+    "repair-tiny": Check([tiny_place_step(),
+                          pytest_step("tests/integration/test_repair_hold_tiny.py",
+                                      "tests/integration/test_repair_hold_rules.py", label="repair-hold")],
+                         timeout=2400),
     "rule-spacing": Check([tiny_place_step(), script_step("tests/tools/test_rule_spacing.py")], timeout=1800),
     "vector-reduced": Check([early_step()], timeout=900),
 }
