@@ -130,6 +130,8 @@ CHECKS = {
     "smoke": Check([Step("smoke", ["make", "-C", "tests/cases/vector_unit", "smoke"], "smoke")], timeout=1500),
     "tiny": Check([tiny_place_step(), pytest_step("tests/integration")], timeout=2400),
     "repair-tiny": Check([tiny_place_step(),
+                          Step("route", ["make", "-C", "tests/cases/tiny", "route"], "flow"),
+                          pytest_step("tests/tcl/test_repair_hold_geometry.py", label="geometry"),
                           pytest_step("tests/integration/test_repair_hold_tiny.py",
                                       "tests/integration/test_repair_hold_rules.py", label="repair-hold")],
                          timeout=2400),
