@@ -660,6 +660,7 @@ Running
     tools/frozen/frozen.py --start START.odb --final BLOCK.odb --liberty LIB ... --out DIR
     tools/borrow/borrow.py --db BLOCK.odb --signoff build/signoff/BRANCH --out DIR \
         [--mode func] [--corner SS]
+    tools/rule_spacing/rule_spacing.py --before 5_route.unrepaired.odb --after BLOCK.odb --out DIR
     tools/bars/bars.py --final stock=A.odb --final tool=B.odb --final stockspec=C.odb \
         --stock-length A.json --stockspec-length B.json [--tool-length C.json] \
         --stock-signoff STOCK/report.json --tool-signoff TOOL/report.json \
@@ -667,7 +668,8 @@ Running
         --frozen-stock A.json --frozen-tool B.json --frozen-stockspec C.json \
         --stock-borrow A.json --tool-borrow B.json --stockspec-borrow C.json \
         --tool-chaincheck TOOL/report.txt --stockspec-chaincheck SPEC/report.txt \
-        --tool-shifttest TOOL/shifttest.log --stockspec-shifttest SPEC/shifttest.log
+        --tool-shifttest TOOL/shifttest.log --stockspec-shifttest SPEC/shifttest.log \
+        --tool-rule-spacing TOOL/rule_spacing.json --stockspec-rule-spacing SPEC/rule_spacing.json
 
 ``make -C tests/tools test`` runs the tests on a hand-stitched block in
 ``tests/cases/judging`` with two chains, three lockup latches, a clock gate,

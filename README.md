@@ -36,18 +36,19 @@ for an internal error.
 ## Tests
 
 The test command is `make ci`, which `.ci/run` calls after installing pytest
-and the package into `build/venv`. It runs these targets through
-`tests/ci_schedule.sh`, which builds the tiny block's placement
-(`make tiny-place`), then runs `tiny`, `tools` and `reduced` side by side
-and `faults` last, and keeps each target's log in `build/ci/`:
+and the package into `build/venv`. It runs these targets side by side
+through `tests/ci_schedule.sh`, the tiny block's tests and the judging tools
+once `make tiny-place` has placed the tiny block, and keeps each target's
+log in `build/ci/`:
 
 | target | what |
 |---|---|
 | `make test` | developer tests (`tests/dev`), the tests written from the specification (`tests/unit`) and the flow scripts' tests (`tests/flow`) |
-| `make tiny` | the tiny block through placement and routing, the Tcl layer's tests and the integration tests, among them `hodden repair-hold` on the routed tiny block, judged by the timer in a fresh process |
+| `make tiny-tcl` | the tiny block routed, and the Tcl layer's tests |
+| `make tiny-integration` | the integration tests, among them `hodden repair-hold` on the routed tiny block, judged by the timer in a fresh process and by the clock rule spacing measurement, and the repair's rule handling on three inputs |
 | `make tools` | the judging tools' own tests, and the tiny block stitched by hodden and judged by them |
 | `make reduced` | every block of `flow/block.mk` in its CI configuration (the reduced vector unit, and the load-store unit at full size) through placement, stitch, detailed placement, restitch, the independent chain checker and the shift test |
-| `make faults` | the planted faults of `tests/faults/table.csv`, each of which a check must catch |
+| `make faults` | the planted faults of `tests/faults/table.csv`, each of which a check must catch; a row starts once its unmutated baseline has built what it reuses |
 
 Full-size runs are outside CI, each one make target that builds from
 committed files and resumes from kept stage databases. `make full-BLOCK`
@@ -56,7 +57,11 @@ judges them and ends with `make bars`; it exits 0 only when every branch is
 built and judged and every bar is met. `make -C tests/cases/vector_unit
 drop` builds revision 1 up to its restitch and then the netlist drop
 (revision 2) with its three branches and a fresh stitch for comparison.
-The shared flow is `flow/block.mk` (`doc/block_flow.rst`).
+The shared flow is `flow/block.mk` (`doc/block_flow.rst`). Detailed routing and
+the hold repair of every full-size branch, of every block and revision,
+take one lock (`build/locks/detail_route.lock`), so no two of them run at
+once whichever targets are started; a side run at full size should take it
+too (`flock build/locks/detail_route.lock COMMAND`).
 
 ## Status
 
@@ -195,7 +200,7 @@ clean in 4 iterations with no other net rerouted.
 | judging: synchronizer first stages | done | the chain checker finds them from the functional SDC; 127 on the load-store unit, 0 on revision 1 | `doc/judging.rst` |
 | expected baseline failures in `signoff/pending`; `make full` exits 0 only when met | done | the load-store unit's run exits 0 with no row; the rebuilt release 1.0 commit's stock branch was PARTIAL with its three rows | release run records |
 | clock slew at the SRAM leaf | fixed | each SRAM clock pin on its own buffer; `signoff` clocks PASS on the drop's three branches | drop release run |
-| repair-hold's clock spacing | checked at full size | 39 spacing markers on clock nets before the repair and 39 after, on the rebuilt release 1.0 commit's tool branch | `make clock-spacing-tool` |
+| repair-hold's clock spacing | replaced in release 2.1 | the router checker's count (39 markers on clock leaves before and after the repair of the rebuilt release 1.0 commit's tool branch) could not see a non-default rule's spacing; release 2.1 measures it | release 2.1 below |
 
 The vector unit's release 1.0 commit rebuilt on this machine
 (`runs/2026-12-23-vector-unit-rebuild-judged.md`, `make full` of commit
@@ -204,6 +209,37 @@ figure again. Judged with the second release's bars it met every release
 1.0 bar and missed the new max slew bar on the stock specification branch
 (252 pins over, worst 0.350 ns against 0.32), caused by one 117-load net
 that routing took over the limit after the flow's last slew repair.
+
+### Release 2.1
+
+Release 2.1 keeps the clock nets' non-default rules (NDR) in the hold
+repair's route, measures them, and is to give every block's figures from
+one commit: `make full-vector_unit`, `make full-load_store_unit` and `make
+-C tests/cases/vector_unit drop`, each exiting 0. These targets run in one
+clean clone whose build folder was empty at its start (commit `ffaee61`).
+The vector unit's make was stopped between stages, after its three detailed
+routes, and started again at `d309d3d`, the new repair, keeping every stage
+whose inputs were unchanged by its content stamp; the load-store unit ran
+whole at `ffaee61` and again at `d309d3d`
+(`runs/2026-12-24-vector-unit-release-2.1-partial.md`). None has finished at
+the final commit: each resumes from its kept stages.
+
+| target | state | where it stands at this commit |
+|---|---|---|
+| `make full-load_store_unit` | not finished at the final commit | whole at `ffaee61`: exit 0, `BARS MET` without the new bar, the three final databases byte for byte as at `fedbe91` (`runs/2026-12-24-load-store-unit-release-2.0.md`), sign-off of every branch without a failing check; at `d309d3d` its two repairs wait for the lock behind the vector unit's |
+| `make full-vector_unit` (revision 1, today's flow) | not finished | start byte for byte as recorded; three branches detail-routed one at a time under the build lock (36.8, 38.0 and 33.9 min); the tool branch's repair at `d309d3d`: 6 delay cells, rules in force on 39 nets with 2 router steps, 0 violations on the pass's nets (128 of 134 on rule nets, supply nets and cells alone), 0 rule nets and 0 other nets rerouted, ECO route 874 s of the pass's 1,187 s, status 0; the stock specification branch's repair was running at the stop, and nothing was judged |
+| `make -C tests/cases/vector_unit drop` | not finished | revision 1's stages reused by content stamp; the drop's start and three branches through global routing; its detailed routing waits for the lock |
+
+| part | state | figure | from |
+|---|---|---|---|
+| cause of the fresh route's markers on rule nets | found | the flow's router tapers a rule net at its pins and writes those paths without the rule; a new session reads every path as ruled, so the pin stubs break twice the LEF spacing (44 markers on the tiny block, 143 on 33 of 37 rule nets at full size, every one on a stub or pin); the router's checker never checks NDR spacing | `runs/2026-12-24-clock-rule-markers.md` |
+| hold repair inside the clock rules | built, run at full size twice | revision 1's tool branch in the release run: above; the drop's stock specification input of `fedbe91`: rules in force on 37 nets, 0 markers on the pass's nets, 0 rule nets and 0 other nets rerouted, exit 0; ECO route 882 s of the pass's 1,151 s (378 s of 595 s with the rules off); fallback to the pass's own rule on the tiny block only | same run record; `tests/integration/test_repair_hold_rules.py` |
+| clock rule spacing measurement and its bar | built | drop branches of `fedbe91`: 37 of 37 rule nets kept, 0 pairs under spacing, 30 s and 312 MB each; fails on the three planted copies (new wire beside a clock wire, rules left off, clock net rerouted at the LEF spacing) and on an unnamed reroute | `tools/rule_spacing`, `tests/tools/test_rule_spacing.py` |
+| one routing lock over the build folder | built | two work folders' serial stages never overlap with one lock folder, and do without it | `tests/flow/test_orfs_stages.py` |
+| stock branches' shift-hold failures pending before the run | done | one row for register and output hold at every corner on each vector unit revision's stock branch; the load-store unit's stock branch has no shift-hold miss (runs of `fedbe91` and `ffaee61`) | `signoff/pending` |
+| sign-off's clock at the gated accumulator flops in shift mode | shown right at full size | arrival at `lane[0].u_lane.acc_q[9]` 379.42 ps in sign-off's report and by hand through the gate; hop out of it +42.5 ps | `runs/2026-12-24-vector-unit-gated-shift-clock.md` |
+| CI under 20 minutes | not shown | 767 s with the targets side by side and 1,507 s before, beside full-size runs; 1,779 s at `5f72000` with the new tests at a load of 38 to 45 | rehearsals, Other figures |
+| planted faults in the new code | drawn and run | draws 8 and 9 (F017 to F021), committed before they ran: F017, F019 and F021 caught; F018 (measurement) and F020 (the repair's reading of the router's patches) missed by the first tests and each given a test that fails on its mutant (`test_touching_wire_reads_zero`, `test_wire_rectangles_match_an_independent_decoding`); F018 then caught in the rehearsal's run of the table, F020_STATE | `tests/faults/table.csv` |
 
 ### Other figures
 
@@ -219,12 +255,15 @@ routes with no violation (release run). Its sign-off fails `slack`
 hand), `clocks` (one leaf flop's clock slew, below) and `electrical` (one
 SI pin at 0.328 ns against 0.32 at the slow corner).
 
-CI (`.ci/run` on a clean clone with an empty HOME) passed at commit
-`0c75d5d` in 21.6 minutes, at low priority beside the drop's full-size
-detailed routing: test 85 s, tiny-place 34 s, then tiny 480 s, tools 400 s
-and reduced 437 s (both blocks) side by side, then faults 683 s (12 planted
-faults caught, 4 listed as equivalent). Later commits change documents,
-run records and `signoff/pending` only.
+CI (`.ci/run` on a clean clone with an empty HOME) was rehearsed at
+`5f72000` beside the release runs, at a load of 38 to 45 on 15 cores, and
+took 1,779 s: test 229 s, tiny-place 53 s, then tiny-tcl 890 s,
+tiny-integration 1,121 s and tools 1,716 s, with reduced 1,659 s and faults
+1,488 s from the start. It failed on planted fault F020 alone (16 caught, 4
+equivalent), for which `ff8c69b` adds a test. With the targets side by side
+and before the new tests, a rehearsal took 767 s against 1,507 s for the
+old schedule, both beside full-size runs. Release 2.0's CI passed at
+`0c75d5d` in 21.6 minutes.
 
 ## Known issues
 
@@ -234,16 +273,26 @@ probes or reading.
 
 Parts not built yet and bars missed:
 
-- *open* `make drop` of `fedbe91` exited 2: the drop's stock branch failed
-  sign-off's `slack` on a shift-mode register hold miss (-1.7 ps at the
-  fast corner) that now stands in `signoff/pending`; the judging was not
-  run again with that row.
-- *open* The rebuilt release 1.0 commit's `signoff/pending` rows stand: max
-  slew on its stock specification branch (one 117-load repair buffer net,
-  0.350 ns) and the leaf clock slew at one flop (65.3 ps tool, 62.0 ps
-  stock). The 20% slew margin of the branch repairs and the SRAM clock
+- *open* Release 2.1's three full-size targets of one commit have not
+  finished (Status, Release 2.1): revision 1 of the vector unit stopped in
+  its stock specification branch's repair, unjudged, and the drop in its
+  detailed routing. They resume from their kept stages. The drop's `make
+  drop` of `fedbe91` exited 2 on a stock shift-hold miss that the row
+  `vector_unit_drop-stock:slack:*hold/shift/*` now covers before the run;
+  it has not been judged with that row.
+- *open* Revision 1's `signoff/pending` rows from the rebuilt release 1.0
+  commit stand until its release 2.1 run is judged: max slew on its stock
+  specification branch (one 117-load repair buffer net, 0.350 ns), the leaf
+  clock slew at one flop (65.3 ps tool, 62.0 ps stock) and one stock SI pin
+  (0.328 ns). The 20% slew margin of the branch repairs and the SRAM clock
   buffers ran on the drop, whose three branches pass `clocks` and have no
-  slew miss of that kind, but revision 1 was not run again with them.
+  slew miss of that kind. A row under which nothing fails then fails
+  sign-off, so each must go in a commit of its own, judged again from the
+  kept databases.
+- *open* CI under 20 minutes on a quiet machine is not shown. The rehearsal
+  of `5f72000` took 1,779 s at a load of 38 to 45 beside a full-size repair
+  and failed on planted fault F020 alone, which the next commit's test
+  catches; no rehearsal ran after it.
 
 Tool:
 
@@ -305,8 +354,16 @@ Tool:
   generated clock that the written test-mode SDC puts on a gate output
   starts with no source latency, and hold on hops out of gated flops reads
   about 90 ps off (-92 ps against -1.5 ps with test mode held at the mux
-  select pins instead). The vector unit's gated flops and sign-off's view
-  of them were not looked at for this.
+  select pins instead). At full size sign-off does not show it: it reads
+  Liberty copies without the gate's `when` conditions and the block's
+  test-mode SDC puts no clock on the gate output, and its clock arrival at
+  a gated accumulator flop equals the arrival traced through the gate to
+  0.001 ps (`runs/2026-12-24-vector-unit-gated-shift-clock.md`, drop tool
+  branch of `fedbe91`). A timer that reads the kit's files with a clock on
+  the gate output would be 325 ps off at full size, since the whole tree
+  ahead of the gate is lost, and one that reads the kit's files with no
+  such clock drops 517 hold endpoints while its worst slack still reads
+  positive.
 - An `E_TOOL` or `E_FINGERPRINT` message names a log in the pass's scratch
   folder, which is deleted when the pass fails. `stitch` and `restitch` exit
   with 1 when their own check of the plan fails, which the specification
@@ -331,23 +388,45 @@ Tool:
   own; the report names each, and counts violations on it as the pass's,
   but a rerouted net alone does not fail the pass. That counting has not
   been seen failing on a bad input: no run so far rerouted another net.
-- `repair-hold` routes its changed nets with a fresh detailed-route session
-  over the whole die, which stops as soon as it has no marker left
-  (usually within its first three iterations, which keep routed nets). That session reports spacing violations of its
-  own on every clock net with a non-default rule (36 to 59 on the tiny
-  block, 193 at full size), so the pass takes the rules off for the route
-  and puts them back, and takes the fill out and puts it back over the
-  whole core. The new nets are therefore routed without the clock nets'
-  extra spacing. A local ECO router would avoid the whole-die session;
-  OpenROAD 26Q2 has none.
+- `repair-hold` routes its nets with a detailed-route session over the
+  whole die, with the clock nets' rules in force, in single incremental
+  steps that never rip up a wired net. A fresh session still reports the
+  router's own markers at the rule nets' pin stubs, which the flow's router
+  tapered and wrote without the rule (134 after the full-size repair of the
+  drop's stock specification input, every one also in a route with no
+  edit). They are counted apart and do not fail the pass. The route takes
+  at least two whole-die steps and cost 882 s of a 1,151 s pass at full
+  size, against 378 s of 595 s with the rules off, at 24.3 GB. The
+  installed router has no option to route a region or a list of nets, so
+  the stepped incremental route is the only way tried of routing the
+  changed nets alone; `-no_pin_access` stops on the new cells (DRT-0218).
+  A local ECO router would avoid the whole-die session.
+- When the pass's nets cannot be routed inside the rules, the round is
+  routed again with the clock rules off and the pass's own rule
+  (`hodden_hold_spacing`) on its nets. The router then tapers those nets at
+  their own pins, where a new wire can lie at the LEF spacing beside a
+  clock wire; the measurement and the bar would catch it. This fallback
+  has run on the tiny block only (a planted input), and never at full
+  size. The rule stays defined in the block after a fallback, with no net
+  on it. After any route every rule net carries its rule on all its paths,
+  so the taper marks are lost, though the geometry is the same.
+- The repair's own spacing check of a rerouted rule net ignores power
+  rails, pins and obstructions. On the tiny block's planted input where it
+  fails, the pass also leaves violations of its own, so no test shows that
+  the check alone sets the exit status. The DRT-1231 retry in each rule
+  mode, a Recheck area, a second round and the "no other wire within twice
+  the rule's spacing" line have no test of the new route, and
+  `test_route_time_line` failed once for a reason not kept and passed on
+  two reruns.
 - After the ECO route stops with DRT-1231, `repair-hold` matches the
   router's error line from its start and routes the named pin's net
   afresh; a named pin that has no net is accepted and not counted, so a
   second stop on it ends the pass. Its route report is read as no
   violation when the router wrote none.
 - `repair-hold` checks Recheck areas with the router's checker in the
-  route's own session, right after the route, with the fill still out and
-  the clock nets' rules off. The checker keeps its design between calls, so
+  route's own session, right after the route, with the fill still out. The
+  checker never checks a non-default rule's spacing while the router tapers
+  rule nets. The checker keeps its design between calls, so
   it would not see an edit made after its first call; the pass makes none
   in between. Markers that differ only in the order of their sources or
   the digits of their box count once, and that normalization has no test
@@ -374,17 +453,19 @@ Tool:
 
 Judging tools:
 
-- The clock spacing check of the tool branch's repair, run at full size
-  on the rebuilt release 1.0 commit's tool branch (tiled, 7.7 GB, 46
-  minutes on a shared machine), found 39 spacing markers on clock nets
-  before the pass and the same 39 after it (`CLOCK SPACING PASS`). Those
-  39, on clock leaf nets (M2 metal spacing, end-of-line keep-out, corner
-  spacing), are in the routed database of the flow itself, whose router
-  reported no violation at the end of its route; the cause was not looked
-  into. The router's checker holds nets with a non-default rule to the
-  LEF's spacing (a 0.3 um rule on a clock net drew no marker), so the check
-  shows that the repair adds no marker on clock nets, not that their extra
-  spacing holds.
+- `tools/rule_spacing` measures the wires of signal and clock nets only,
+  not the power grid, pins or cell obstructions, and no cut shape. It
+  counts as measured the pairs within twice a layer's largest rule
+  spacing. The flow's own route leaves rule-net wires at the LEF spacing
+  beside signal wires (0.018 um on M1 to M3), so a pass that reroutes such
+  a neighbour in place fails the bar, as the rule says, though the flow
+  itself made that gap.
+- The vector unit's hodden branches have 42 rule nets in the release 1.0
+  run and 37 in the drop's `fedbe91` run (the repair's logs), the tiny
+  block 12 and the load-store unit 4. The plan's 193 rule nets at full size
+  matches no kept database; it is most likely a marker count, since a fresh
+  route of the drop's stock specification branch reports 143 markers on 33
+  of its 37 rule nets (`runs/2026-12-24-clock-rule-markers.md`).
 - On the load-store unit a rising-to-falling hop cannot be built, since the
   block has no falling-edge flop, so the chain checker's rule for it was
   seen to fail on the judging block only. Its missing
@@ -445,13 +526,14 @@ Test blocks and tests:
   a few ps later on one side would fail there.
 - On this drop no stock stitcher class gains a chain, so design review row
   16 rests on its unit case.
-- Two full-size steps were killed by the kernel for memory while several
-  runs shared the machine (the rebuild's stock specification repair, run
-  again alone, and the first clock spacing check).
-- CI runs the load-store unit at full size beside the reduced vector unit,
-  and took 21.1 minutes at `5a40203` with a tree-stage run beside it for
-  part of the time, over the 20 aimed at; the planted faults (668 s) are
-  the longest part.
+- Three full-size steps were killed by the kernel for memory (the
+  rebuild's stock specification repair, run again alone, the first clock
+  spacing check, and a whole-die router check after a full-size route in
+  one session, at 40 GB; the tiled check in a fresh session ran).
+- CI runs the load-store unit at full size beside the reduced vector unit.
+  Three planted-fault rows of the repair (F019 to F021) each run the tiny
+  block's repair three times and take the longest; they start once their
+  baseline has placed the tiny block.
 - The stage databases of the 1600 ps runs were lost with their machine
   before the stock specification branch was judged, so that branch has a
   routed scan length and no sign-off, chain checker or shift test on its
