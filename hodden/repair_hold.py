@@ -846,7 +846,7 @@ def repair_hold_pass(args) -> int:
     print(f"hodden repair-hold: {len(merged)} endpoints repaired with {added} cells in {len(rounds)} rounds, "
           f"{len(scan_left)} scan endpoints under the {margin:g} ps margin, {harm} misses or "
           f"violations created, {seconds:.0f} s, written to {out}")
-    print(f"hodden repair-hold: ECO route {data['eco_route_s']:.0f} s of the pass's {seconds:.0f} s")
+    print(f"hodden repair-hold: ECO route {data['eco_route_s']:.0f} s of the pass's {data['pass_s']:.0f} s")
     return 1 if scan_left or harm else 0
 
 
