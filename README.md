@@ -226,8 +226,8 @@ the final commit: each resumes from its kept stages.
 
 | target | state | where it stands at this commit |
 |---|---|---|
-| `make full-load_store_unit` | not finished at the final commit | whole at `ffaee61`: exit 0, `BARS MET` without the new bar, the three final databases byte for byte as at `fedbe91` (`runs/2026-12-24-load-store-unit-release-2.0.md`), sign-off of every branch without a failing check; at `d309d3d` its two repairs wait for the lock behind the vector unit's |
-| `make full-vector_unit` (revision 1, today's flow) | not finished | start byte for byte as recorded; three branches detail-routed one at a time under the build lock (36.8, 38.0 and 33.9 min); the tool branch's repair at `d309d3d`: 6 delay cells, rules in force on 39 nets with 2 router steps, 0 violations on the pass's nets (128 of 134 on rule nets, supply nets and cells alone), 0 rule nets and 0 other nets rerouted, ECO route 874 s of the pass's 1,187 s, status 0; the stock specification branch's repair was running at the stop, and nothing was judged |
+| `make full-load_store_unit` | exit 0 at `d309d3d`, to be run again at the final commit | at `d309d3d` (repairs rerun with the new route, every other stage kept): exit 0, `BARS MET` with the new bar on both hodden branches (4 of 4 rule nets kept, 0 changed nets, 0 pairs under spacing), routed scan 2,969.4 um on the tool branch against 4,351.2 um (31.8% below), sign-off `--only timing,layout,logic` passing its 18 checks on every branch; whole at `ffaee61` its three final databases came out byte for byte as at `fedbe91`. `7875356`'s change to the pass's printed last line reruns its repairs |
+| `make full-vector_unit` (revision 1, today's flow) | not finished | start byte for byte as recorded; three branches detail-routed one at a time under the build lock (36.8, 38.0 and 33.9 min); the tool branch's repair at `d309d3d`: 6 delay cells, rules in force on 39 nets with 2 router steps, 0 violations on the pass's nets (128 of 134 on rule nets, supply nets and cells alone), 0 rule nets and 0 other nets rerouted, ECO route 874 s of the pass's 1,187 s, status 0; the stock specification branch's repair likewise (5 cells, 39 rule nets kept, 0 rerouted, status 0, 2,122 s of 2,737 s at a load of 38 to 45); both pass the rule spacing measurement run by hand; the judging was running at the stop, and `7875356` reruns both repairs |
 | `make -C tests/cases/vector_unit drop` | not finished | revision 1's stages reused by content stamp; the drop's start and three branches through global routing; its detailed routing waits for the lock |
 
 | part | state | figure | from |
@@ -239,7 +239,7 @@ the final commit: each resumes from its kept stages.
 | stock branches' shift-hold failures pending before the run | done | one row for register and output hold at every corner on each vector unit revision's stock branch; the load-store unit's stock branch has no shift-hold miss (runs of `fedbe91` and `ffaee61`) | `signoff/pending` |
 | sign-off's clock at the gated accumulator flops in shift mode | shown right at full size | arrival at `lane[0].u_lane.acc_q[9]` 379.42 ps in sign-off's report and by hand through the gate; hop out of it +42.5 ps | `runs/2026-12-24-vector-unit-gated-shift-clock.md` |
 | CI under 20 minutes | not shown | 767 s with the targets side by side and 1,507 s before, beside full-size runs; 1,779 s at `5f72000` with the new tests at a load of 38 to 45 | rehearsals, Other figures |
-| planted faults in the new code | drawn and run | draws 8 and 9 (F017 to F021), committed before they ran: F017, F019 and F021 caught; F018 (measurement) and F020 (the repair's reading of the router's patches) missed by the first tests and each given a test that fails on its mutant (`test_touching_wire_reads_zero`, `test_wire_rectangles_match_an_independent_decoding`); F018 then caught in the rehearsal's run of the table, F020_STATE | `tests/faults/table.csv` |
+| planted faults in the new code | drawn and run | draws 8 and 9 (F017 to F021), committed before they ran: F017, F019 and F021 caught; F018 (measurement) and F020 (the repair's reading of the router's patches) missed by the first tests and each given a test that fails on its mutant (`test_touching_wire_reads_zero`, `test_wire_rectangles_match_an_independent_decoding`); F018 then caught in the rehearsal's run of the table; F020's test was seen to fail on its mutant by hand (245 nets differ), but no run of the table with it finished before the stop | `tests/faults/table.csv` |
 
 ### Other figures
 
@@ -274,8 +274,8 @@ probes or reading.
 Parts not built yet and bars missed:
 
 - *open* Release 2.1's three full-size targets of one commit have not
-  finished (Status, Release 2.1): revision 1 of the vector unit stopped in
-  its stock specification branch's repair, unjudged, and the drop in its
+  finished (Status, Release 2.1): revision 1 of the vector unit has its
+  three final databases and stopped in its judging, and the drop in its
   detailed routing. They resume from their kept stages. The drop's `make
   drop` of `fedbe91` exited 2 on a stock shift-hold miss that the row
   `vector_unit_drop-stock:slack:*hold/shift/*` now covers before the run;
@@ -415,9 +415,10 @@ Tool:
   fails, the pass also leaves violations of its own, so no test shows that
   the check alone sets the exit status. The DRT-1231 retry in each rule
   mode, a Recheck area, a second round and the "no other wire within twice
-  the rule's spacing" line have no test of the new route, and
-  `test_route_time_line` failed once for a reason not kept and passed on
-  two reruns.
+  the rule's spacing" line have no test of the new route.
+  `test_route_time_line` failed under load because the pass's last line
+  read the clock later than its report (151 against 150 s); the line now
+  takes the report's figure, and no CI rehearsal ran after that change.
 - After the ECO route stops with DRT-1231, `repair-hold` matches the
   router's error line from its start and routes the named pin's net
   afresh; a named pin that has no net is accepted and not counted, so a

@@ -31,8 +31,8 @@ ECO route 874 s of the pass's 1187 s
 | tree (`cts`) | 21.4 | 25.6 | 26.0 |
 | global routing | 38.8 | 30.0 | 34.7 |
 | detailed routing, one at a time under `build/locks` | 38.0 | 36.8 | 33.9 |
-| hold repair | none | 19.8 | running at the stop |
-| final | 3.6 | 16.1 | not reached |
+| hold repair | none | 19.8 | 45.6 |
+| final | 3.6 | 16.1 | 4.6 |
 
 The start (synthesis 3.3, floorplan 1.9 and global placement 4.4 minutes)
 came out byte for byte as recorded. The three detailed routes waited for
@@ -58,10 +58,20 @@ SPACING PASS`, 25 s).
 | ECO route of the pass | 868 s in all, routing included | 874 s of 1,187 s |
 | violations on the pass's nets | 0 | 0 |
 
+## Stock specification branch's repair
+
+It padded 3 endpoints with 5 delay cells (0.365 um2), from -38.5 ps to
++5.0 ps, with the rules kept on 39 nets in 2 router steps, 142 markers of
+which 136 on rule nets, supply nets and cells alone and none on the pass's
+nets, no rule net or other net rerouted, status 0. Its ECO route took
+2,122 s of the pass's 2,737 s at a machine load of 38 to 45 (a planted
+fault run and a CI rehearsal beside it). The rule spacing measurement by
+hand kept 39 of 39 rule nets, found 8 changed nets and no pair under its
+spacing.
+
 ## Not run
 
-Sign-off, the chain checker, the shift test, the scan length, the frozen
-cells, the rule spacing bar and `make bars` did not run on any branch. The
-stock specification branch's repair was still in its route at the stop
-(more than 35 minutes, at a machine load of 38 to 45). The PNG is the tool
-branch's repaired placement.
+The judging (sign-off, the chain checker, the shift test, the scan length,
+the frozen cells, the rule spacing bar and `make bars`) started at 00:11
+and had not finished at the stop. The PNG is the tool branch's repaired
+placement.
