@@ -2,6 +2,7 @@
 import argparse
 import csv
 import difflib
+import fcntl
 import hashlib
 import json
 import os
@@ -476,6 +477,16 @@ def main(argv=None):
             return 1
     equivalent = read_equivalent()
 
+    # Every run works in build/faults, so a second run waits for the first
+    # rather than delete its copies and logs.
+    WORK.mkdir(parents=True, exist_ok=True)
+    lock = open(WORK / "run.lock", "w")
+    try:
+        fcntl.flock(lock, fcntl.LOCK_EX | fcntl.LOCK_NB)
+    except BlockingIOError:
+        print(f"another run holds {WORK / 'run.lock'}; waiting for it", flush=True)
+        fcntl.flock(lock, fcntl.LOCK_EX)
+
     # One snapshot of the tree for every run, since files change while we work.
     files = repository_files()
     snapshot = WORK / "tree"
@@ -511,6 +522,9 @@ def main(argv=None):
             started = time.monotonic()
             outcome = run_check(name, tree, logs / f"baseline-{name}", built=built[name].set)
             return outcome, time.monotonic() - started
+        except OSError as error:
+            # A copy that another process changes under us leaves no verdict.
+            return Outcome("broken", f"the baseline's copy or run failed: {error}"), 0.0
         finally:
             built[name].set()
 
@@ -527,14 +541,18 @@ def main(argv=None):
         if baseline.done() and unusable(baseline.result()[0]):
             return where, [], "no-check", "", None, None, time.monotonic() - started
         tree = WORK / row["id"]
-        copy_tree(tree, files, snapshot)
-        status, detail, notes = mutate(row, tree, files)
-        outcome = None
-        if status == "ready":
-            where = detail
-            check_python_home(tree)
-            outcome = run_check(row["check"], tree, logs / row["id"], WORK / f"baseline-{row['check']}",
-                                where.rsplit(":", 1)[0])
+        try:
+            copy_tree(tree, files, snapshot)
+            status, detail, notes = mutate(row, tree, files)
+            outcome = None
+            if status == "ready":
+                where = detail
+                check_python_home(tree)
+                outcome = run_check(row["check"], tree, logs / row["id"], WORK / f"baseline-{row['check']}",
+                                    where.rsplit(":", 1)[0])
+        except OSError as error:
+            return where, [], "broken", f"the row's copy or run failed: {error}", None, None, \
+                time.monotonic() - started
         return where, notes, status, detail, outcome, tree, time.monotonic() - started
 
     def judge_row(row, run):
