@@ -239,7 +239,7 @@ the final commit: each resumes from its kept stages.
 | stock branches' shift-hold failures pending before the run | done | one row for register and output hold at every corner on each vector unit revision's stock branch; the load-store unit's stock branch has no shift-hold miss (runs of `fedbe91` and `ffaee61`) | `signoff/pending` |
 | sign-off's clock at the gated accumulator flops in shift mode | shown right at full size | arrival at `lane[0].u_lane.acc_q[9]` 379.42 ps in sign-off's report and by hand through the gate; hop out of it +42.5 ps | `runs/2026-12-24-vector-unit-gated-shift-clock.md` |
 | CI under 20 minutes | not shown | 767 s with the targets side by side and 1,507 s before, beside full-size runs; 1,779 s at `5f72000` with the new tests at a load of 38 to 45 | rehearsals, Other figures |
-| planted faults in the new code | drawn and run | draws 8 and 9 (F017 to F021), committed before they ran: F017, F019 and F021 caught; F018 (measurement) and F020 (the repair's reading of the router's patches) missed by the first tests and each given a test that fails on its mutant (`test_touching_wire_reads_zero`, `test_wire_rectangles_match_an_independent_decoding`); F018 then caught in the rehearsal's run of the table; F020 caught by it in a whole run of the table at `1496522` (17 caught, 0 missed, 4 equivalent, 1,517 s at a load of about 30, with the route time line fix in its tree only for the rows started after it) | `tests/faults/table.csv` |
+| planted faults in the new code | drawn and run | draws 8 and 9 (F017 to F021), committed before they ran: F017, F019 and F021 caught; F018 (measurement) and F020 (the repair's reading of the router's patches) missed by the first tests and each given a test that fails on its mutant (`test_touching_wire_reads_zero`, `test_wire_rectangles_match_an_independent_decoding`); F018 then caught in the rehearsal's run of the table; F020 caught by it in a whole run of the table on a tree of `ff8c69b` (17 caught, 0 missed, 4 equivalent, 1,517 s at a load of about 30; its tiny baseline failed the route time test that `7875356` then fixed) | `tests/faults/table.csv` |
 
 ### Other figures
 
