@@ -6,7 +6,8 @@ module result_unit #(
   parameter int REVISION   = 1
 ) (
   input  logic                                        clk,
-  input  logic                                        rst_n,
+  input  logic                                        rst_n,       // the domain's clear
+  input  logic                                        port_rst_n,  // falls at once, gates res_valid
   input  logic [XFER_DEPTH-1:0][LANES-1:0][WIDTH-1:0] xfer_data,
   input  logic [XFER_DEPTH-1:0][LANES-1:0]            xfer_mask,
   input  logic [XFER_DEPTH-1:0][7:0]                  xfer_tag,
@@ -267,7 +268,7 @@ module result_unit #(
   end
 
   // The port drops valid as soon as the reset pin is asserted, not at the next edge.
-  assign res_valid = res_valid_q && rst_n;
+  assign res_valid = res_valid_q && port_rst_n;
 
   // HALF STATUS
   logic [7:0] half_status_q;

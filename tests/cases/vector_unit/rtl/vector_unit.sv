@@ -86,25 +86,33 @@ module vector_unit
   );
 
   // RESETS
+  // The synchronizer outputs fall at once and gate only the ports (cmd_ready,
+  // res_valid). Every other flop resets from its domain's clear, which changes
+  // only at an edge of its own clock, so the registers that the other domain
+  // reads all take the reset at the same edge.
   logic core_rst_sync_n;
+  logic core_clear_n;
   logic half_rst_sync_n;
+  logic half_clear_n;
 
   reset_sync u_core_rst_sync (
     .clk        (clk_core),
     .rst_n      (core_rst_n),
-    .sync_rst_n (core_rst_sync_n)
+    .sync_rst_n (core_rst_sync_n),
+    .clear_n    (core_clear_n)
   );
 
   reset_sync u_half_rst_sync (
     .clk        (clk_half),
     .rst_n      (half_rst_n),
-    .sync_rst_n (half_rst_sync_n)
+    .sync_rst_n (half_rst_sync_n),
+    .clear_n    (half_clear_n)
   );
 
   // The divider stops only while both domains are in reset, so that the half-rate
   // domain keeps running through a core reset and the reverse.
   always_ff @(posedge clk_core) begin
-    if (!core_rst_sync_n && !half_rst_sync_n) div2_q <= 1'b0;
+    if (!core_clear_n && !half_clear_n) div2_q <= 1'b0;
     else                                      div2_q <= !div2_q;
   end
 
@@ -126,7 +134,7 @@ module vector_unit
   assign cmd_count_next = cmd_count + (CMD_PTR+1)'(cmd_push) - (CMD_PTR+1)'(cmd_pop);
 
   always_ff @(posedge clk_core) begin
-    if (!core_rst_sync_n) begin
+    if (!core_clear_n) begin
       cmd_fifo_q   <= '0;
       cmd_wr_ptr_q <= '0;
       cmd_rd_ptr_q <= '0;
@@ -188,7 +196,7 @@ module vector_unit
   assign cmd_pop = head_valid && (issue || head_mask == '0);
 
   always_ff @(posedge clk_core) begin
-    if (!core_rst_sync_n) begin
+    if (!core_clear_n) begin
       s1_valid_q <= 1'b0;
       s2_valid_q <= 1'b0;
       s3_valid_q <= 1'b0;
@@ -221,7 +229,7 @@ module vector_unit
       .CLOCK_GATE (l == 0)
     ) u_lane (
       .clk        (clk_core),
-      .rst_n      (core_rst_sync_n),
+      .rst_n      (core_clear_n),
       .test_mode  (test_mode),
       .issue      (issue),
       .issue_lane (head_mask[l]),
@@ -251,7 +259,7 @@ module vector_unit
   assign xfer_push = s3_valid_q && is_send(s3_op_q);
 
   always_ff @(posedge clk_core) begin
-    if (!core_rst_sync_n) begin
+    if (!core_clear_n) begin
       xfer_data_q      <= '0;
       xfer_mask_q      <= '0;
       xfer_tag_q       <= '0;
@@ -272,7 +280,7 @@ module vector_unit
   logic [7:0] core_status_q;
 
   always_ff @(posedge (REVISION == 2 ? clk_half : clk_core)) begin
-    if (!core_rst_sync_n) begin
+    if (!core_clear_n) begin
       core_status_q <= '0;
     end else begin
       core_status_q[0]   <= !head_valid && !s1_valid_q && !s2_valid_q && !s3_valid_q;
@@ -293,7 +301,8 @@ module vector_unit
     .REVISION   (REVISION)
   ) u_result (
     .clk         (clk_half),
-    .rst_n       (half_rst_sync_n),
+    .rst_n       (half_clear_n),
+    .port_rst_n  (half_rst_sync_n),
     .xfer_data   (xfer_data_q),
     .xfer_mask   (xfer_mask_q),
     .xfer_tag    (xfer_tag_q),
@@ -331,7 +340,7 @@ module vector_unit
     // core_status is registered on the half-rate clock, so the issue count is
     // kept here and sampled.
     always_ff @(posedge clk_core) begin
-      if (!core_rst_sync_n) issue_count_q <= '0;
+      if (!core_clear_n) issue_count_q <= '0;
       else                  issue_count_q <= issue_count_q + 4'(issue);
     end
   end else begin : revision_2
