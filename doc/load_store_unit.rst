@@ -242,8 +242,10 @@ toggles. A sent load becomes issued and a sent store becomes sent.
 Responses
 ~~~~~~~~~
 
-The response FIFO's head register is taken by the queues at every edge at
-which it is valid:
+A response written into the response FIFO at a bus edge is in the head
+register from the third core edge after it (the fourth if a first stage went
+metastable), and the queues take it at the next edge. The head register is
+taken by the queues at every edge at which it is valid:
 
 - A read response for entry l writes the word and the error bit into load
   entry l and makes it done. The entry must be issued and not done;
@@ -281,7 +283,8 @@ memory.
   ``bus_status[4]``.
 - While ``bus_rst_n`` is low the slave drops every request that it has taken
   and not answered, and answers none of them afterwards. The writes that it
-  took have taken effect.
+  took have taken effect. A response already on the port when the pin falls
+  may be withdrawn or held (Resets).
 - ``bus_req_ready`` and ``bus_rsp_valid`` may stall for any number of
   cycles.
 
@@ -775,7 +778,8 @@ bit  ``core_status_q`` (core clock)                 ``bus_status_q`` (bus clock)
 ==== ============================================== =============================================
 
 The status bits are registered one cycle after the state that they show, and
-each word is cleared by its own domain's reset.
+each word is cleared by its own domain's reset. A count or sticky bit includes
+an event at the edge at which it is registered.
 
 Instance names
 --------------

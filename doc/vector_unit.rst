@@ -34,7 +34,10 @@ parameter      default meaning
 
 The depths are local parameters: 8 accumulators a lane, a command FIFO of 4,
 a crossing FIFO of 4 entries, 128 slots in the lane buffers and an output FIFO
-of 8 words (4 in revision 2).
+of 8 words (4 in revision 2). With ``res_ready`` held low the unit takes 146
+one-lane or 138 eight-lane SENDs (142 and 137 in revision 2) before
+``cmd_ready`` stays low, since the output FIFO and the port's register hold 9
+words (5).
 
 Ports
 -----
@@ -51,7 +54,7 @@ port                 dir clock        function
 ``scan_in``          in               unused in RTL, connected by the stitcher
 ``scan_out``         out              tied to 0 in RTL, connected by the stitcher
 ``cmd_valid``        in  clk          command offered
-``cmd_ready``        out clk          command FIFO has room and the core domain is
+``cmd_ready``        out clk          command FIFO not full and the core domain is
                                       out of reset
 ``cmd_op[3:0]``      in  clk          opcode
 ``cmd_mask[7:0]``    in  clk          lane enables, ``LANES`` bits
@@ -70,11 +73,11 @@ port                 dir clock        function
 ``half_status``      out clk_half_out ``u_result.half_status_q``, see below
 ==================== === ============ ==============================================
 
-A transfer happens on a rising edge at which valid and ready are both high.
-The result port is timed against ``clk_half_out``, which is the half-rate
-clock after ``u_clk_half_buf`` (BUFx2). Its outputs are launched by the
-rising edge of the half-rate clock and ``res_ready`` is captured by it. At 8
-lanes the block has 182 port bits.
+A transfer happens on a rising edge at which valid and ready are both high. A
+command may be withdrawn before it is taken. The result port is timed against
+``clk_half_out``, which is the half-rate clock after ``u_clk_half_buf``
+(BUFx2). Its outputs are launched by the rising edge of the half-rate clock and
+``res_ready`` is captured by it. At 8 lanes the block has 182 port bits.
 
 Commands
 --------
@@ -131,15 +134,16 @@ Result unit
 
 The result unit (``u_result``) copies a crossing entry whole into its stage
 register and writes it into the lane buffers in two half-rate cycles, even
-lanes first. Buffer b holds lanes 2b and 2b+1 of each slot at address
-{slot, lane bit 0}, as {parity, lane enable, data}, so the 34-bit word has even
+lanes first. Buffer b holds lanes 2b and 2b+1 of each slot at address {slot,
+lane bit 0}, as {parity, lane enable, data}, so the 34-bit word has even
 parity. The slot's mask and tag are kept in flops (``slot_mask_q``,
 ``slot_tag_q``), so that the reader skips disabled lanes. The reader issues one
 buffer read per cycle when the writer is idle and the output FIFO has room for
-it and for the reads in flight. Read data is captured on the falling edge
-(``capture_q``, ``parity_fall_q``) and pushed into the output FIFO on the next
-rising edge. A word with bad parity or a clear enable bit sets
-``half_status_q[2]``.
+it and for the reads in flight. The writer has priority, so while SENDs arrive
+as fast as it takes them no word is read until the lane buffers fill. Read data
+is captured on the falling edge (``capture_q``, ``parity_fall_q``) and pushed
+into the output FIFO on the next rising edge. A word with bad parity or a clear
+enable bit sets ``half_status_q[2]``.
 
 Status words
 ------------
@@ -154,7 +158,10 @@ bit  ``core_status_q`` (clk)                   ``u_result.half_status_q`` (half 
 7:4  commands issued, modulo 16                words sent, modulo 16
 ==== ========================================= ==========================================
 
-The status bits are registered one cycle after the state that they show.
+The status bits are registered one cycle after the state that they show. A
+count or sticky bit includes an event at the edge at which it is registered.
+After a reset of both domains, bit 2 of ``core_status_q`` is free until the
+first half-rate edge.
 
 Clocks
 ------
@@ -232,6 +239,9 @@ released. Every other flop has a synchronous reset from that output.
 fall as soon as their reset pin is asserted, and no transfer is accepted on the
 edge at which the logic behind the port first sees its reset. This gives a
 path from each reset pin through its synchronizer's clear to the port.
+Each status word reads 0 from the first edge of its own clock in its domain's
+reset. In a reset of both domains the half-rate clock stops, so the words on
+it may keep their values until it starts.
 
 ========================= ======================================================
 reset                     effect
@@ -290,8 +300,8 @@ Scan
 
 Every flop is a scan flop except the four synchronizer flops, which use an
 asynchronous clear, and the half-rate divider ``div2_q``, whose output reaches
-clock pins. The status and capture registers are small and sit in one place
-of the logic, so the scan specification makes ORDERED segments of them (flow
+clock pins. The status and capture registers are small and sit in one place of
+the logic, so the scan specification makes ORDERED segments of them (flow
 notes, Scan specification).
 
 The two crossing pointers are meant to stay dont-touch, so that no step
@@ -421,15 +431,16 @@ Function
   ``revision_2.half_reset_sync_q``). Commands behind the SEND wait too, and the
   command port pushes back once the FIFO is full. A SEND accepted from the third
   core edge after the pin falls is therefore sent after the reset, where
-  revision 1 drops it. Once the pin rises the SEND issues on the second core
-  edge and reaches the crossing FIFO four core cycles later, after the result
+  revision 1 drops it. Once the pin rises the SEND issues on the third core
+  edge and reaches the crossing FIFO three core cycles later, after the result
   unit has left reset, which takes at most four core cycles from the pin. A
   SEND that issued before the synchronizer saw the pin may still be dropped, as
   in revision 1.
 - ``core_status_q`` is registered on the half-rate clock. Bits 0 to 3 show the
   core cycle before each half-rate edge, and bits 7:4 sample
   ``revision_2.issue_count_q``, a count of issued commands on the core clock,
-  so that no issue is missed. The port is still timed against ``clk`` and
+  so that no issue is missed. They show the commands issued up to the core
+  cycle before the half-rate edge. The port is still timed against ``clk`` and
   changes only at half-rate edges. In zero-delay simulation it shows the core
   one cycle later than silicon does, for the reason given under Clock crossing.
 
