@@ -230,18 +230,28 @@ reset drops an entry differs by one between simulation and silicon.
 Resets
 ------
 
-Each reset pin has its own two-flop synchronizer, ``u_core_rst_sync`` on the
-core branch and ``u_half_rst_sync`` on the half-rate branch (``meta_q`` and
-``sync_q``, with an asynchronous clear). A synchronizer asserts its output at
-once and releases it on the second rising edge of its clock after the pin is
-released. Every other flop has a synchronous reset from that output.
-``cmd_ready`` and ``res_valid`` are gated by the synchronizer outputs, so they
-fall as soon as their reset pin is asserted, and no transfer is accepted on the
-edge at which the logic behind the port first sees its reset. This gives a
-path from each reset pin through its synchronizer's clear to the port.
-Each status word reads 0 from the first edge of its own clock in its domain's
-reset. In a reset of both domains the half-rate clock stops, so the words on
-it may keep their values until it starts.
+Each reset pin has its own synchronizer, ``u_core_rst_sync`` on the core
+branch and ``u_half_rst_sync`` on the half-rate branch. Its first two flops
+(``meta_q`` and ``sync_q``) have an asynchronous clear, so its output asserts
+at once and is released on the second rising edge of its clock after the pin
+is released. This output gates only ``cmd_ready`` and ``res_valid``, so they
+fall as soon as their reset pin is asserted, and no transfer is accepted on
+the edge at which the logic behind the port first sees its reset. This gives
+a path from each reset pin through its synchronizer's clear to the port.
+
+Every other flop has a synchronous reset from the synchronizer's third flop,
+``clear_q``, which samples ``meta_q`` and has no asynchronous clear. It falls
+at the first rising edge of its clock after the pin falls, or at the second
+when the pin falls inside its capture window, and it rises with ``sync_q``.
+The flops of a domain therefore all take its reset at one edge of their own
+clock, the first after ``clear_q`` falls. For a core reset these include the
+crossing entries, ``xfer_wr_ptr_dt_q`` and ``xfer_flush_q``, which the
+half-rate domain reads. For a half-rate reset they include
+``u_result.xfer_rd_ptr_dt_q``, which the core reads. A reset pin must be held
+low for at least one period of its clock, so that ``clear_q`` sees it.
+Each status word reads 0 from the first edge of its own clock at which its
+domain's ``clear_q`` is low. In a reset of both domains the half-rate clock
+stops, so the words on it may keep their values until it starts.
 
 ========================= ======================================================
 reset                     effect
@@ -298,11 +308,12 @@ instantiates. The flow takes the LEF and Liberty views from the platform.
 Scan
 ----
 
-Every flop is a scan flop except the four synchronizer flops, which use an
-asynchronous clear, and the half-rate divider ``div2_q``, whose output reaches
-clock pins. The status and capture registers are small and sit in one place of
-the logic, so the scan specification makes ORDERED segments of them (flow
-notes, Scan specification).
+Every flop is a scan flop except the six reset synchronizer flops and the
+half-rate divider ``div2_q``, whose output reaches clock pins. Four of the
+synchronizer flops have an asynchronous clear, and each ``clear_q`` samples its
+synchronizer's ``meta_q``. The status and capture registers are small and sit
+in one place of the logic, so the scan specification makes ORDERED segments of
+them (flow notes, Scan specification).
 
 The two crossing pointers are meant to stay dont-touch, so that no step
 duplicates, merges or resizes them.
@@ -366,6 +377,14 @@ that does not. ``SMOKE_RTL=DIR`` runs the same bench on a copy of the RTL,
 Verilator's build jobs (4), and ``SMOKE_REVISION=2`` runs revision 2 into
 ``build/vector_unit_tb_r2`` (Revision 2, below).
 
+The target then builds the bench again with ``VECTOR_UNIT_LATE_RESET``, into
+``late_reset`` of the same build folder, and runs the same seeds. The define
+makes each ``clear_q`` take its pin's fall one edge late. The target fails if
+the RTL does not use the define. The second build is compiled without C++
+optimization, which takes about a third off its build time, and a seed still
+runs in about a second. The whole bench runs in both builds, and its reset
+windows hold unchanged with the late clear.
+
 The bench drives the block at its default parameters and checks every result
 word against a reference model of the lanes, with random traffic, random
 ``res_ready`` and phases slow enough to fill the lane buffers and stall the
@@ -382,10 +401,40 @@ accepted since the last core reset, modulo 16. ``test_mode`` and ``scan_en``
 are held at 0. A run takes about 20,000 cycles of ``clk``, and a watchdog ends
 it after 200,000.
 
-After the last drain the bench corrupts two words, one at a time, in a lane
-buffer's SRAM model (``u_result.buffer[b].u_buffer``). Each is the only word
-in flight, from a SENDA on one random lane, and is corrupted at the falling
-edge after the SRAM writes it.
+After the last drain the core alone is reset twice while the crossing is
+idle. Before each reset the bench sends one-lane SENDAs on lane 0 until both
+crossing pointers stand at 5, at least five of them, and waits for every word.
+The smoke test also reads the two pointers. The pin then falls a fifth of a
+period before a rising edge of ``clk``, one without a rising edge of the
+half-rate clock the first time and one with it the second time, and four
+rising edges of ``clk`` see it low. Apart from the words of the command held
+through the release, no word may follow, and ``half_status[2]`` must stay low
+throughout. A crossing register that took the reset one edge after the write
+pointer would let the result unit take entry 1 once more. In simulation the
+half-rate domain sees the core registers after their shared edge (Clock
+crossing), so such a fault shows at the second reset here, and at the first
+in silicon. Each seed's log has one line for each reset.
+
+``make smoke`` builds the bench a second time with ``VECTOR_UNIT_LATE_RESET``,
+under which ``clear_q`` takes the pin's fall one edge late, and runs every seed
+on it too. The test was seen to fail on two copies of the RTL in which the
+crossing registers reset straight from the synchronizer's output and, under
+the define, one group of them takes it an edge after the write pointer. Every
+seed of both revisions fails there, and both copies pass without the define.
+
+============================================== ===============================================
+hook                                           first failure, seed 1
+============================================== ===============================================
+``xfer_flush_q`` resets one edge after the     half_status[2] is set around a core reset with
+write pointer                                  clean data
+the entries and ``xfer_flush_q`` reset one     unexpected result 00000000 lane 0 tag 63 (the
+edge after the write pointer                   second SENDA's word again)
+============================================== ===============================================
+
+Then the bench corrupts two words, one at a time, in a lane buffer's SRAM model
+(``u_result.buffer[b].u_buffer``). Each is the only word in flight, from a
+SENDA on one random lane, and is corrupted at the falling edge after the SRAM
+writes it.
 
 - The first has one random data bit flipped, which breaks its parity.
 - The second has its enable and parity bits flipped. Its parity holds, so

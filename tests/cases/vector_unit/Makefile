@@ -1,7 +1,8 @@
 # SMOKE TEST
 # make smoke SMOKE_RTL=DIR runs the same bench on another copy of the RTL, and
 # SMOKE_BENCH=FILE another bench on the same RTL. SMOKE_REVISION=2 runs the
-# netlist drop, in a build folder of its own.
+# netlist drop, in a build folder of its own. Every seed runs twice, the
+# second time in late_reset/ of the build folder with VECTOR_UNIT_LATE_RESET.
 SMOKE_CASE    := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 SMOKE_ROOT    := $(abspath $(SMOKE_CASE)/../../..)
 SMOKE_REVISION ?= 1
@@ -11,26 +12,41 @@ SMOKE_SEEDS   ?= 1 2 3 4 5 6
 SMOKE_PERIOD  ?= 1.0
 SMOKE_JOBS    ?= 4
 SMOKE_BENCH   ?= $(SMOKE_CASE)/tb/vector_unit_tb.sv
-SMOKE_SOURCES  = $(addprefix $(SMOKE_RTL)/,$(shell grep -v '^\s*\(#\|$$\)' $(SMOKE_RTL)/files.f)) \
-                 $(wildcard $(SMOKE_CASE)/models/*.v) $(SMOKE_BENCH)
+SMOKE_RTL_FILES = $(addprefix $(SMOKE_RTL)/,$(shell grep -v '^\s*\(#\|$$\)' $(SMOKE_RTL)/files.f))
+SMOKE_SOURCES   = $(SMOKE_RTL_FILES) $(wildcard $(SMOKE_CASE)/models/*.v) $(SMOKE_BENCH)
+SMOKE_FLAGS     = --binary --timing --timescale 1ns/1ps -j $(SMOKE_JOBS) -Wno-fatal -Wno-lint -Wno-style \
+                  +define+LANE_BUFFER_ERRORS $(if $(filter-out 1,$(SMOKE_REVISION)),+define+VECTOR_UNIT_REVISION=$(SMOKE_REVISION)) \
+                  --top-module vector_unit_tb -o vector_unit_tb
+
+# The late clear build is compiled without C++ optimization, which takes about
+# a third off its build time, and a seed still runs in about a second.
+SMOKE_LATE_FLAGS = +define+VECTOR_UNIT_LATE_RESET -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0"
+
+# $(call smoke_bench,FOLDER,LABEL,FLAGS) builds the bench in FOLDER with the
+# extra Verilator FLAGS and runs every seed, LABEL after the seed number.
+define smoke_bench
+	rm -rf $(1)/obj
+	mkdir -p $(1)
+	verilator $(SMOKE_FLAGS) $(3) -Mdir $(1)/obj $(SMOKE_SOURCES) \
+	  > $(1)/build.log 2>&1 || { tail -20 $(1)/build.log; exit 1; }
+	@for seed in $(SMOKE_SEEDS); do \
+	  log=$(1)/seed$$seed.log; \
+	  timeout 60 $(1)/obj/vector_unit_tb +seed=$$seed +period_ns=$(SMOKE_PERIOD) > $$log 2>&1; \
+	  last=$$(grep -v '^- ' $$log | tail -1); \
+	  if [ "$$last" != "BENCH PASS" ] || grep -q 'BENCH FAIL' $$log; then \
+	    echo "seed $$seed$(2): FAIL"; grep -v '^- ' $$log | tail -5; exit 1; \
+	  fi; \
+	  echo "seed $$seed$(2): $$(grep '^commands' $$log)"; \
+	  grep '^lane buffer error' $$log | sed 's/^/  /'; \
+	done
+endef
 
 .PHONY: smoke
 smoke:
-	rm -rf $(SMOKE_BUILD)/obj
-	mkdir -p $(SMOKE_BUILD)
-	verilator --binary --timing --timescale 1ns/1ps -j $(SMOKE_JOBS) -Wno-fatal -Wno-lint -Wno-style +define+LANE_BUFFER_ERRORS \
-	  $(if $(filter-out 1,$(SMOKE_REVISION)),+define+VECTOR_UNIT_REVISION=$(SMOKE_REVISION)) --top-module vector_unit_tb -Mdir $(SMOKE_BUILD)/obj -o vector_unit_tb $(SMOKE_SOURCES) \
-	  > $(SMOKE_BUILD)/build.log 2>&1 || { tail -20 $(SMOKE_BUILD)/build.log; exit 1; }
-	@for seed in $(SMOKE_SEEDS); do \
-	  log=$(SMOKE_BUILD)/seed$$seed.log; \
-	  timeout 60 $(SMOKE_BUILD)/obj/vector_unit_tb +seed=$$seed +period_ns=$(SMOKE_PERIOD) > $$log 2>&1; \
-	  last=$$(grep -v '^- ' $$log | tail -1); \
-	  if [ "$$last" != "BENCH PASS" ] || grep -q 'BENCH FAIL' $$log; then \
-	    echo "seed $$seed: FAIL"; grep -v '^- ' $$log | tail -5; exit 1; \
-	  fi; \
-	  echo "seed $$seed: $$(grep '^commands' $$log)"; \
-	  grep '^lane buffer error' $$log | sed 's/^/  /'; \
-	done
+	$(call smoke_bench,$(SMOKE_BUILD),,)
+	@grep -q '^\s*`ifn\?def VECTOR_UNIT_LATE_RESET' $(SMOKE_RTL_FILES) || \
+	  { echo "smoke: no VECTOR_UNIT_LATE_RESET in $(SMOKE_RTL), so the late clear cannot be run"; exit 1; }
+	$(call smoke_bench,$(SMOKE_BUILD)/late_reset, (late clear),$(SMOKE_LATE_FLAGS))
 
 # BLOCK
 DESIGN    := vector_unit

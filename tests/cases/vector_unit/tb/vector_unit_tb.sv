@@ -133,6 +133,7 @@ module vector_unit_tb;
   int  words_out = 0;
   int  words_dropped = 0;
   int  issued = 0;                 // commands with lanes since the last core reset
+  int  sends_at_core_reset = 0;    // send_seq when the core reset was last asserted
   bit  half_drop_window = 1'b1;
 
   function automatic logic [WIDTH-1:0] execute(input logic [3:0] op, input logic [WIDTH-1:0] acc,
@@ -461,14 +462,20 @@ module vector_unit_tb;
 
   // RESETS
   task automatic core_reset(input int cycles);
-    int half_edges_before;
     @(posedge clk);
     #(period_ns * 0.37);
+    assert_core_reset(cycles);
+  endtask
+
+  // The pin falls at once, and cycles + 1 rising edges of clk see it low.
+  task automatic assert_core_reset(input int cycles);
+    int half_edges_before;
     core_rst_n = 1'b0;
     core_in_reset = 1'b1;
     #0.001;
     if (cmd_ready) fail("cmd_ready did not fall with the core reset");
     issued = 0;
+    sends_at_core_reset = send_seq;
 
     // ACCs clear, commands still in flight may or may not have written the register
     // file, and results not yet taken by the half-rate domain may be lost.
@@ -642,6 +649,59 @@ module vector_unit_tb;
     $display("SEND held through a half-rate reset and sent after it");
   endtask
 
+  // CORE RESET AT AN IDLE CROSSING
+  // Both crossing pointers stand at 5 with every word sent, and the core alone
+  // is reset. The write pointer clears to 0, so a crossing register that took
+  // the reset one edge later than the rest would let the result unit take
+  // entry 1 again. No word may arrive twice, and half_status[2] must stay
+  // low. In silicon the half-rate domain sees the core registers before their
+  // shared edge and in simulation after it, so the hazard shows at the other
+  // phase here, and both phases are run.
+  bit clean_status_watch = 1'b0;
+
+  always @(posedge clk_half_out) begin
+    if (clean_status_watch && half_status[2]) fail("half_status[2] is set around a core reset with clean data");
+  end
+
+  task automatic core_reset_idle_crossing(input bit half_edge);
+    int    sends;
+    string phase;
+    phase = half_edge ? "with" : "without";
+    drain();
+    clean_status_watch = 1'b1;
+
+    // One-lane SENDAs up to write pointer 5, at least five of them
+    sends = 5 + (8 - (send_seq - sends_at_core_reset) % 8) % 8;
+    for (int s = 0; s < sends; s++) begin
+      script_op[s]   = OP_SENDA;
+      script_mask[s] = LANES'(1);
+      script_addr[s] = '0;
+      script_acc[s]  = 3'(s);
+    end
+    script_length = sends;
+    script_pos    = 0;
+    wait (script_pos == script_length);
+    drain();
+`ifdef LANE_BUFFER_ERRORS
+    // A netlist bench cannot name the pointers, so only the smoke test checks them.
+    if (dut.xfer_wr_ptr_dt_q != 3'd5 || dut.u_result.xfer_rd_ptr_dt_q != 3'd5)
+      fail($sformatf("crossing pointers %0d and %0d before the core reset, expected 5", dut.xfer_wr_ptr_dt_q,
+                     dut.u_result.xfer_rd_ptr_dt_q));
+`endif
+
+    // The pin falls late in a cycle. With the half-rate clock high, the next
+    // rising edge of clk is not one of its rising edges.
+    do begin
+      @(posedge clk);
+      #(period_ns * 0.8);
+    end while (clk_half_out == half_edge);
+    assert_core_reset(3);
+    drain();
+    clean_status_watch = 1'b0;
+    $display("core reset at an idle crossing, first seen at a core edge %s a half-rate edge: %0d words before it, none again after it",
+             phase, sends);
+  endtask
+
 `ifdef LANE_BUFFER_ERRORS
   // A SENDA from one lane while the unit is idle, so that its word is the only
   // one in flight. The word is sent as stored, flipped bits included. A clean
@@ -736,6 +796,8 @@ module vector_unit_tb;
     drain();
     if (half_status[2]) fail("the result unit flagged a lane buffer parity error");
     if (REVISION == 2) send_during_half_reset();
+    core_reset_idle_crossing(1'b0);
+    core_reset_idle_crossing(1'b1);
 
 `ifdef LANE_BUFFER_ERRORS
     // A single flipped bit breaks the parity. The enable bit flipped with the
