@@ -239,19 +239,21 @@ fall as soon as their reset pin is asserted, and no transfer is accepted on
 the edge at which the logic behind the port first sees its reset. This gives
 a path from each reset pin through its synchronizer's clear to the port.
 
-Every other flop has a synchronous reset from the synchronizer's third flop,
-``clear_q``, which samples ``meta_q`` and has no asynchronous clear. It falls
-at the first rising edge of its clock after the pin falls, or at the second
-when the pin falls inside its capture window, and it rises with ``sync_q``.
-The flops of a domain therefore all take its reset at one edge of their own
-clock, the first after ``clear_q`` falls. For a core reset these include the
-crossing entries, ``xfer_wr_ptr_dt_q`` and ``xfer_flush_q``, which the
-half-rate domain reads. For a half-rate reset they include
-``u_result.xfer_rd_ptr_dt_q``, which the core reads. A reset pin must be held
-low for at least one period of its clock, so that ``clear_q`` sees it.
-Each status word reads 0 from the first edge of its own clock at which its
-domain's ``clear_q`` is low. In a reset of both domains the half-rate clock
-stops, so the words on it may keep their values until it starts.
+Every other flop has a synchronous reset from the domain's clear, the pin
+sampled by two plain flops of the synchronizer (``clear_meta_q`` and
+``clear_q``). The clear falls at the second rising edge of its clock after the
+pin falls, or the third when the pin falls inside the first flop's capture
+window, and rises at the second after the pin rises. The flops of a domain
+therefore all take its reset at one edge of their own clock, the first after
+the clear falls. For a core reset these include the crossing entries,
+``xfer_wr_ptr_dt_q`` and ``xfer_flush_q``, which the half-rate domain reads.
+For a half-rate reset they include ``u_result.xfer_rd_ptr_dt_q``, which the
+core reads. The ports also wait for the clear, so that they never open while
+the logic behind them is still in reset. A reset pin must be held low for at
+least two periods of its clock. Each status word reads 0 from the first edge
+of its own clock at which its domain's clear is low. In a reset of both
+domains the half-rate clock stops, so the words on it may keep their values
+until it starts.
 
 ========================= ======================================================
 reset                     effect
@@ -308,12 +310,10 @@ instantiates. The flow takes the LEF and Liberty views from the platform.
 Scan
 ----
 
-Every flop is a scan flop except the six reset synchronizer flops and the
-half-rate divider ``div2_q``, whose output reaches clock pins. Four of the
-synchronizer flops have an asynchronous clear, and each ``clear_q`` samples its
-synchronizer's ``meta_q``. The status and capture registers are small and sit
-in one place of the logic, so the scan specification makes ORDERED segments of
-them (flow notes, Scan specification).
+Every flop is a scan flop except the eight reset synchronizer flops and the
+half-rate divider ``div2_q``, whose output reaches clock pins. The status and
+capture registers are small and sit in one place of the logic, so the scan
+specification makes ORDERED segments of them (flow notes, Scan specification).
 
 The two crossing pointers are meant to stay dont-touch, so that no step
 duplicates, merges or resizes them.
@@ -343,8 +343,8 @@ core, rising, behind the clock gate           256
 core, falling (``rd_capture_q``)              256
 half rate, rising                             2,962
 half rate, falling (``capture_q``, parity)    140
-reset synchronizers (not scanned)             4
-total                                         7,507
+reset synchronizers (not scanned)             8
+total                                         7,511
 ============================================= =====
 
 Reduced configuration
@@ -379,7 +379,7 @@ Verilator's build jobs (4), and ``SMOKE_REVISION=2`` runs revision 2 into
 
 The target then builds the bench again with ``VECTOR_UNIT_LATE_RESET``, into
 ``late_reset`` of the same build folder, and runs the same seeds. The define
-makes each ``clear_q`` take its pin's fall one edge late. The target fails if
+makes each ``clear_meta_q`` take its pin's fall one edge late. The target fails if
 the RTL does not use the define. The second build is compiled without C++
 optimization, which takes about a third off its build time, and a seed still
 runs in about a second. The whole bench runs in both builds, and its reset
@@ -415,12 +415,10 @@ half-rate domain sees the core registers after their shared edge (Clock
 crossing), so such a fault shows at the second reset here, and at the first
 in silicon. Each seed's log has one line for each reset.
 
-``make smoke`` builds the bench a second time with ``VECTOR_UNIT_LATE_RESET``,
-under which ``clear_q`` takes the pin's fall one edge late, and runs every seed
-on it too. The test was seen to fail on two copies of the RTL in which the
-crossing registers reset straight from the synchronizer's output and, under
-the define, one group of them takes it an edge after the write pointer. Every
-seed of both revisions fails there, and both copies pass without the define.
+The test was seen to fail on two copies of the RTL in which the crossing
+registers reset straight from the synchronizer's output and, under the define,
+one group of them takes it an edge after the write pointer. Every seed of both
+revisions fails there, and both copies pass without the define.
 
 ============================================== ===============================================
 hook                                           first failure, seed 1

@@ -82,7 +82,9 @@ stage = "layout"
 reason = "scan chains are stitched after global placement, and scan_out is tied low in the RTL"
 
 # RESET SYNCHRONIZERS
-# Each raw reset clears its own two-flop synchronizer and reaches nothing else.
+# Each raw reset clears its own two-flop synchronizer, whose output gates the
+# domain's ports, and is sampled by two plain flops, whose output resets the
+# domain's flops at one edge. It reaches nothing else.
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n"]
@@ -90,10 +92,22 @@ to = ["u_core_rst_sync.meta_q", "u_core_rst_sync.sync_rst_n"]
 reason = "the core reset pin clears the core domain's two-flop reset synchronizer"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["core_rst_n"]
+to = ["u_core_rst_sync.clear_meta_q"]
+reason = "the core reset pin, sampled on the core clock by clear_meta_q and clear_q, the core domain's clear"
+
+[[crossing]]
 scheme = "reset"
 from = ["half_rst_n"]
 to = ["u_half_rst_sync.meta_q", "u_half_rst_sync.sync_rst_n"]
 reason = "the half-rate reset pin clears the half-rate domain's two-flop reset synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["half_rst_n"]
+to = ["u_half_rst_sync.clear_meta_q"]
+reason = "the half-rate reset pin, sampled on the half-rate clock by clear_meta_q and clear_q, the half-rate domain's clear"
 
 # SRAMS
 [[macro]]

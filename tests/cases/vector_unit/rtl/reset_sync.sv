@@ -1,5 +1,4 @@
-// Two-flop reset synchronizer, asserted at once and released on the clock,
-// with a copy for the domain's flops that changes only at a clock edge.
+// Reset synchronizer with an asynchronous output for the ports and a synchronous one for the flops.
 module reset_sync (
   input  logic clk,
   input  logic rst_n,       // asynchronous, from the pin
@@ -9,6 +8,7 @@ module reset_sync (
 
   logic meta_q;
   logic sync_q;
+  logic clear_meta_q;
   logic clear_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -21,21 +21,23 @@ module reset_sync (
     end
   end
 
-  // clear_q has no asynchronous clear, so it changes only at a clock edge and
-  // every flop that it resets takes the reset at the same edge. It samples
-  // meta_q, so that it rises at the same edge as sync_q.
+  // The clear is the pin through two plain flops, so that it changes only at
+  // a clock edge and every flop that it resets takes the reset at the same
+  // edge. It is released on the same edge as sync_q.
 `ifdef VECTOR_UNIT_LATE_RESET
-  // Bench only: the pin's fall reaches clear_q one edge after it clears
-  // meta_q, as when it falls inside clear_q's capture window.
+  // Bench only: the pin's fall reaches clear_meta_q one edge late, as when it
+  // falls inside that flop's capture window.
   logic late_q;
 
   always_ff @(posedge clk) begin
-    late_q  <= meta_q;
-    clear_q <= meta_q || late_q;
+    late_q       <= rst_n;
+    clear_meta_q <= rst_n || late_q;
+    clear_q      <= clear_meta_q;
   end
 `else
   always_ff @(posedge clk) begin
-    clear_q <= meta_q;
+    clear_meta_q <= rst_n;
+    clear_q      <= clear_meta_q;
   end
 `endif
 

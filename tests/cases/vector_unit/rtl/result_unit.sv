@@ -7,7 +7,7 @@ module result_unit #(
 ) (
   input  logic                                        clk,
   input  logic                                        rst_n,       // the domain's clear
-  input  logic                                        port_rst_n,  // falls at once, gates res_valid
+  input  logic                                        port_rst_n,  // gates res_valid, falls at once
   input  logic [XFER_DEPTH-1:0][LANES-1:0][WIDTH-1:0] xfer_data,
   input  logic [XFER_DEPTH-1:0][LANES-1:0]            xfer_mask,
   input  logic [XFER_DEPTH-1:0][7:0]                  xfer_tag,

@@ -86,10 +86,10 @@ module vector_unit
   );
 
   // RESETS
-  // The synchronizer outputs fall at once and gate only the ports (cmd_ready,
-  // res_valid). Every other flop resets from its domain's clear, which changes
-  // only at an edge of its own clock, so the registers that the other domain
-  // reads all take the reset at the same edge.
+  // The synchronizer outputs fall at once and gate only the ports. Every flop
+  // resets from its domain's clear, which changes only at an edge of its own
+  // clock, so the registers that the other domain reads all take the reset at
+  // the same edge. A port opens only once both are released.
   logic core_rst_sync_n;
   logic core_clear_n;
   logic half_rst_sync_n;
@@ -128,7 +128,7 @@ module vector_unit
   logic                               cmd_push;
   logic                               cmd_pop;
 
-  assign cmd_ready      = cmd_ready_q && core_rst_sync_n;
+  assign cmd_ready      = cmd_ready_q && core_rst_sync_n && core_clear_n;
   assign cmd_push       = cmd_valid && cmd_ready;
   assign cmd_count      = cmd_wr_ptr_q - cmd_rd_ptr_q;
   assign cmd_count_next = cmd_count + (CMD_PTR+1)'(cmd_push) - (CMD_PTR+1)'(cmd_pop);
@@ -302,7 +302,7 @@ module vector_unit
   ) u_result (
     .clk         (clk_half),
     .rst_n       (half_clear_n),
-    .port_rst_n  (half_rst_sync_n),
+    .port_rst_n  (half_rst_sync_n && half_clear_n),
     .xfer_data   (xfer_data_q),
     .xfer_mask   (xfer_mask_q),
     .xfer_tag    (xfer_tag_q),
