@@ -229,7 +229,7 @@ in the same way by one reviewer with no part in it.
        the load-store unit's smoke test (each reset alone, mid-traffic, and an
        access in the first cycle after it ends, in both FIFOs)
    * - 21
-     - The load-store unit's budget took 25,000 over 70,896 cells, a third,
+     - The load-store unit's budget took 25,000 over about 71,000 cells, a third,
        though both are estimates of one count, so the ratio is about 0.56 and
        a detailed route about 13 GB.
      - low

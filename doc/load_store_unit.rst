@@ -37,12 +37,12 @@ local parameters.
 Size
 ----
 
-The vector unit's estimate of 45,000 cells came out of synthesis at 70,896
-cells with 7,503 flops, 9.45 cells a flop. We size this block by the same
-ratio, so 25,000 cells means about 2,650 flops. The natural sizes (eight
+The vector unit's estimate of 45,000 cells came out of synthesis at about
+71,000 cells with 7,500 flops, 9.5 cells a flop. We size this block by the
+same ratio, so 25,000 cells means about 2,650 flops. The natural sizes (eight
 entries in each queue and eight slots in each FIFO) give 2,445 flops, which
-at 9.45 cells a flop is about 23,100 cells. Sixteen load queue entries would
-give about 3,190 flops and 30,200 cells, so we keep eight.
+at 9.5 cells a flop is about 23,200 cells. Sixteen load queue entries would
+give about 3,190 flops and 30,300 cells, so we keep eight.
 
 The ratio is borrowed from a block full of multipliers and adders. Queue
 logic is mostly enables, read muxes and comparators, so this block may well

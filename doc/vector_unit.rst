@@ -28,7 +28,7 @@ parameter      default meaning
 ``WIDTH``      32      data width, fixed at 32 by the SRAM views
 ``SCAN_PORTS`` 24      width of ``scan_in`` and ``scan_out``: 16 tester chains
                        and 8 spare pairs
-``REVISION``   1       1 for the release 1.0 block, 2 for the netlist drop
+``REVISION``   1       1 for the block, 2 for its netlist drop
                        (Revision 2, below)
 ============== ======= ==========================================================
 
@@ -332,7 +332,7 @@ register as a synchronizer first stage.
 
 The RTL holds these register bits at 8 lanes, counted by a generic Yosys
 synthesis. The two SRAM capture groups are the SRAM boundary registers. The
-flow's synthesis for ASAP7 keeps 7,503 flops (Size, below), four fewer; which
+flow's synthesis for ASAP7 keeps 7,507 flops (Size, below), four fewer; which
 four it merged or removed was not traced.
 
 ============================================= =====
@@ -361,8 +361,8 @@ Size
 ================================ ===============================================
 figure                           value
 ================================ ===============================================
-standard cells after synthesis   70,896, of which 17,089 buffers and inverters
-flops after synthesis            7,503 (7,107 DFFHQNx1, 392 DFFLQNx1, 4 DFFASRHQNx1)
+standard cells after synthesis   71,471, of which 17,255 buffers and inverters
+flops after synthesis            7,507 (7,111 DFFHQNx1, 392 DFFLQNx1, 4 DFFASRHQNx1)
 SRAMs                            12
 ================================ ===============================================
 
@@ -454,10 +454,10 @@ Revision 2 is the netlist drop of the vector unit (Scan stitching tool:
 architecture, section Netlist drop). It is the same RTL with ``REVISION`` = 2,
 a change of the kind that a block owner brings in as an ECO, and it touches
 385 of the 7,498 scan flops in every way that the reuse of a previous scan order
-must handle. Revision 1 elaborates to exactly the release 1.0 block: its
-synthesized netlist is byte for byte that of the release 1.0 rebuild, sha256
-``98129cf2032b5f9541d3976f9ad9d7ec1f160e85c32b2e374908cb97d009df9c`` with
-the present Yosys (0.69).
+must handle. Revision 1's synthesized netlist has the sha256
+``1e8fcceea22a9d4099ae1b049f3c722efc9405f624bef0acba6ae2167cf34e37`` with
+the present Yosys (0.69), and revision 2's
+``aa821a3e246c14a633aa031a1997e262d6a1eeaf7d38ba0304cd5d4eb2def673``.
 
 Function
 ~~~~~~~~
@@ -617,8 +617,8 @@ new synchronizer first stages                             1
 dont-touch flops added                                    1
 ========================================================= =====
 
-Revision 2 synthesizes to 69,702 standard cells, of which 16,770 are buffers
-and inverters, and 7,318 flops (6,922 DFFHQNx1, 392 DFFLQNx1, 4 DFFASRHQNx1).
+Revision 2 synthesizes to 70,104 standard cells, of which 16,957 are buffers
+and inverters, and 7,322 flops (6,926 DFFHQNx1, 392 DFFLQNx1, 4 DFFASRHQNx1).
 A scratch run took it through the floorplan, where the pin plan and
 ``scan_ready.tcl`` pass (7,313 flops swapped, 7 marked dont-touch), and a fresh
 global placement. ``hodden stitch --dry-run`` with ``scan_full_r2.toml`` then

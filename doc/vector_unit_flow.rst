@@ -463,7 +463,7 @@ figures (the earlier freezes were commit ``f843b44`` at 1600 ps and commit
 
 ``tests/cases/vector_unit/start.sha256`` records the sha256 of the start
 database and of the synthesized netlist that the start of commit
-``c980ffc`` gave, and every full-size target prints whether the rebuilt
+``ff1d9a8`` gave, and every full-size target prints whether the rebuilt
 start matches it.
 
 Scan specification

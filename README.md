@@ -65,6 +65,20 @@ too (`flock build/locks/detail_route.lock COMMAND`).
 
 ## Status
 
+The vector unit's RTL changed at `33d213e` and `ff1d9a8`: every flop of a
+domain now takes its reset from a clear that changes only at an edge of its
+own clock, and the asynchronous synchronizer output gates only the ports
+(vector unit document, Resets). Before, a core reset alone could put a word
+that no SEND made on the result port, or send an old word twice. Both
+revisions synthesize to new netlists (revision 1: 71,471 cells and 7,507
+flops, sha256 `1e8fccee...`; revision 2: 70,104 cells and 7,322 flops), so
+no vector unit layout or figure in the sections Release 1.0, Release 2.0 and
+Release 2.1 below describes the present RTL. Each comes from the earlier
+netlist at the commit it names, and the starts recorded in
+`tests/cases/vector_unit/start.sha256` and `start_r2.sha256` are that
+netlist's. The new run of both revisions is in the section Vector unit after
+the reset change. The load-store unit is unchanged.
+
 ### Release 1.0
 
 Release 1.0 is the vector unit run of
@@ -547,10 +561,10 @@ Test blocks and tests:
   commit together with the runner, after F004 and F006 had been run and
   found equivalent, rather than each draw being committed before its run.
 
-- The vector unit synthesizes to 70,896 standard cells (17,089 of them
-  buffers and inverters) and 7,503 flops, 58% over the 45,000 planned. We did
-  not cut it. `signoff`'s size check passes it (59,330 logic cells by its
-  count, within 1.5 times the plan).
+- The vector unit synthesizes to 71,471 standard cells (17,255 of them
+  buffers and inverters) and 7,507 flops, 59% over the 45,000 planned. We did
+  not cut it. `signoff`'s size check passed the earlier netlist (59,330 logic
+  cells by its count, within 1.5 times the plan).
 - The flow clears the dont-touch flag of the dont-touch flops from the clock
   tree onwards, because the tree builder and hold repair stop on them
   (ODB-0370, RSZ-3009). What keeps them, with the SRAM boundary registers,
@@ -617,10 +631,11 @@ Test blocks and tests:
 - The vector unit's bench runs the full size only, because a signoff bench
   may not override parameters; the reduced configuration ran once on an
   edited copy.
-- The half-rate divider is held by the half-rate reset synchronizer's output
-  in the core domain. `signoff`'s crossings check passed on all three
-  full-size branches at 1750 and at 1810 ps
-  (`runs/2026-12-22-vector-unit-branches-1810.md`).
+- The half-rate divider is held by both domains' clears, the half-rate one
+  read in the core domain. `signoff`'s crossings check passed the present
+  synchronizers on the synthesized netlist of `ff1d9a8` (6 of 6 items); the
+  earlier structure, in which the clear sampled the first synchronizer
+  flop, failed it there.
 - In zero-delay simulation the half-rate registers see core registers after
   their shared edge, so the cycle in which a reset drops an entry is one off
   against the netlist.
