@@ -310,8 +310,9 @@ instantiates. The flow takes the LEF and Liberty views from the platform.
 Scan
 ----
 
-Every flop is a scan flop except the eight reset synchronizer flops and the
-half-rate divider ``div2_q``, whose output reaches clock pins. The status and
+Every flop is a scan flop except the four reset synchronizer flops with an
+asynchronous clear and the half-rate divider ``div2_q``, whose output reaches
+clock pins. The status and
 capture registers are small and sit in one place of the logic, so the scan
 specification makes ORDERED segments of them (flow notes, Scan specification).
 
@@ -338,12 +339,12 @@ four it merged or removed was not traced.
 ============================================= =====
 group                                         bits
 ============================================= =====
-core, rising, ungated                         3,889
+core, rising, ungated                         3,891
 core, rising, behind the clock gate           256
 core, falling (``rd_capture_q``)              256
-half rate, rising                             2,962
+half rate, rising                             2,964
 half rate, falling (``capture_q``, parity)    140
-reset synchronizers (not scanned)             8
+reset synchronizers (not scanned)             4
 total                                         7,511
 ============================================= =====
 
@@ -453,7 +454,7 @@ Revision 2
 Revision 2 is the netlist drop of the vector unit (Scan stitching tool:
 architecture, section Netlist drop). It is the same RTL with ``REVISION`` = 2,
 a change of the kind that a block owner brings in as an ECO, and it touches
-385 of the 7,498 scan flops in every way that the reuse of a previous scan order
+385 of the 7,502 scan flops in every way that the reuse of a previous scan order
 must handle. Revision 1's synthesized netlist has the sha256
 ``1e8fcceea22a9d4099ae1b049f3c722efc9405f624bef0acba6ae2167cf34e37`` with
 the present Yosys (0.69), and revision 2's
@@ -559,26 +560,26 @@ p0        core      rise  1,580      1,579
 p0        core      fall  128        128
 p0        half rate rise  2,072      2,080
 p0        half rate fall  4          4
-p1        core      rise  2,564      2,563
+p1        core      rise  2,566      2,565
 p1        core      fall  128        128
-p1        half rate rise  890        526
+p1        half rate rise  892        528
 p1        half rate fall  132        305
 ========= ========= ===== ========== ==========
 
 For revision 1 the rule gives the values of ``scan_full.toml``: m = 518 for p0
-(4 + 1 + 4 + 1 chains), rounded to 520, and m = 445 for p1 (6 + 1 + 2 + 1),
-with ceil((3,714 - 4 x 445) / 4) = 484 rounded to 500. For revision 2:
+(4 + 1 + 4 + 1 chains), rounded to 520, and m = 446 for p1 (6 + 1 + 2 + 1),
+with ceil((3,718 - 4 x 446) / 4) = 484 rounded to 500. For revision 2:
 
 - p0: m = 520, because at 519 the 2,080 half-rate rising flops need a fifth
   chain. All eight chains get 520, 4,160 bits for 3,791 flops.
 - p1: m = 428 (6 + 1 + 2 + 1 chains, and 7 core chains at 427). c12 to c15
-  get ceil((3,522 - 4 x 428) / 4) = 453 rounded to 460. The water level of p1
-  is 440.25, above 428, so c8 to c11 stay binding and the others hold 453, 453,
-  452 and 452 bits.
+  get ceil((3,526 - 4 x 428) / 4) = 454 rounded to 460. The water level of p1
+  is 440.75, above 428, so c8 to c11 stay binding and the others hold 454, 454,
+  453 and 453 bits.
 
 The lane buffer inputs count here as falling-edge flops, as the timer sees
 them through the inverter. Counted by their own rising edge, as the stock
-stitcher groups flops, p1's classes are 2,563, 128, 699 and 132, which give the
+stitcher groups flops, p1's classes are 2,565, 128, 701 and 132, which give the
 same m.
 
 Drop census
@@ -603,8 +604,8 @@ lists by default, and it reported:
 ========================================================= =====
 kind                                                      count
 ========================================================= =====
-scan flops, revision 1                                    7,498
-scan flops, revision 2                                    7,313
+scan flops, revision 1                                    7,502
+scan flops, revision 2                                    7,317
 flops removed                                             191
 flops added                                               6
 surviving flops whose clock changed (core to half rate)   8
@@ -619,14 +620,6 @@ dont-touch flops added                                    1
 
 Revision 2 synthesizes to 70,104 standard cells, of which 16,957 are buffers
 and inverters, and 7,322 flops (6,926 DFFHQNx1, 392 DFFLQNx1, 4 DFFASRHQNx1).
-A scratch run took it through the floorplan, where the pin plan and
-``scan_ready.tcl`` pass (7,313 flops swapped, 7 marked dont-touch), and a fresh
-global placement. ``hodden stitch --dry-run`` with ``scan_full_r2.toml`` then
-built the 16 chains with 8 lockup latches, c8 to c11 at 428 bits and c12 to
-c15 at 453, 453, 452 and 452. Its export found one synchronizer first stage,
-``revision_2.half_reset_meta_q``. The drop start with seeded placement, the
-stitch with the previous SCANDEF and the later stages have not been run on
-revision 2.
 
 Smoke test of revision 2
 ~~~~~~~~~~~~~~~~~~~~~~~~

@@ -476,7 +476,7 @@ matching outputs. Both partitions hold core flops of both edges and half-rate
 flops. Partition p0 takes lanes 0 to 3, the slot descriptors, the command FIFO
 and the status registers, and p1 takes everything else.
 
-The counts come from the start database (``flow/scan_census.tcl``). The edges
+The counts come from the synthesized netlist (``drop_census.py``). The edges
 here are the flops' own edges. In shift mode the half-rate flops see
 ``scan_clk`` inverted, so their edges swap.
 
@@ -484,23 +484,23 @@ here are the flops' own edges. In shift mode the half-rate flops see
 partition core rising  core falling half-rate rise  half-rate fall  total
 ========= ============ ============ =============== =============== =======
 p0        1,580        128          2,072           4               3,784
-p1        2,564        128          890             132             3,714
+p1        2,566        128          892             132             3,718
 ========= ============ ============ =============== =============== =======
 
 MAXBITS are set as follows:
 
 - p0 has even MAXBITS of 520, 4,160 bits for 3,784 flops. The water level is
   473, so every chain gets 473 and 376 bits stay spare.
-- p1 has c8 to c11 at 445 and c12 to c15 at 500, 3,780 bits for 3,714 flops.
-  Four chains at 445 leave 1,934 flops for the other four, which get 484, 484,
+- p1 has c8 to c11 at 446 and c12 to c15 at 500, 3,784 bits for 3,718 flops.
+  Four chains at 446 leave 1,934 flops for the other four, which get 484, 484,
   483 and 483. The four short chains are capped below the water level, so
   they must hold exactly their MAXBITS.
 - The smallest MAXBITS of each partition is also the stock stitcher's
   ``-max_length``, and its chain count must fit the ten ports that each
   partition's name pattern reaches (below). For p0, ceil(1580 / 520) +
   ceil(128 / 520) + ceil(2072 / 520) + ceil(4 / 520) = 4 + 1 + 4 + 1 = 10. For
-  p1, ceil(2564 / 445) + 1 + ceil(890 / 445) + 1 = 6 + 1 + 2 + 1 = 10. This is
-  what keeps the smallest MAXBITS at 520 and 445.
+  p1, ceil(2566 / 446) + 1 + ceil(892 / 446) + 1 = 6 + 1 + 2 + 1 = 10. This is
+  what keeps the smallest MAXBITS at 520 and 446.
 
 The ORDERED segments are one for each domain and one that goes from falling
 to rising in shift:
@@ -582,9 +582,9 @@ p0        clk_half,    2,072   4                     518, 518, 518, 518
           rise
 p0        clk_half,    4       1                     4
           fall
-p1        clk, rise    2,564   6 (445)               428 five times, 424
+p1        clk, rise    2,566   6 (446)               428 five times, 426
 p1        clk, fall    128     1                     128
-p1        clk_half,    890     2                     445, 445
+p1        clk_half,    892     2                     446, 446
           rise
 p1        clk_half,    132     1                     132
           fall
