@@ -92,8 +92,8 @@ DRT_CORES  ?= 12
 REVISION     ?= 1
 REVISION_1    = $(abspath $(CASE_DIR)/../../..)/build/vector_unit
 # revision 1's die and core (um), checked against its floorplan by make drop
-DROP_DIE      = 0 0 147.931 147.931
-DROP_CORE     = 2.052 2.16 145.908 145.8
+DROP_DIE      = 0 0 148.54 148.54
+DROP_CORE     = 2.052 2.16 146.502 146.34
 ifeq ($(REVISION),2)
 FULL_WORK    := $(REVISION_1)_drop
 FULL_SPEC     = $(CASE_DIR)/scan_full_r2.toml
