@@ -458,7 +458,7 @@ a change of the kind that a block owner brings in as an ECO, and it touches
 must handle. Revision 1's synthesized netlist has the sha256
 ``1e8fcceea22a9d4099ae1b049f3c722efc9405f624bef0acba6ae2167cf34e37`` with
 the present Yosys (0.69), and revision 2's
-``aa821a3e246c14a633aa031a1997e262d6a1eeaf7d38ba0304cd5d4eb2def673``.
+``abfbb34fa1eb8418ff72d0083eeaffb6d051d4c37d4b27c6d20881521f555e5b``.
 
 Function
 ~~~~~~~~
