@@ -79,6 +79,30 @@ netlist at the commit it names, and the starts recorded in
 netlist's. The new run of both revisions is in the section Vector unit after
 the reset change. The load-store unit is unchanged.
 
+### Vector unit after the reset change
+
+`make full-vector_unit` and the netlist drop run in one clean clone whose
+build folder was empty at `ff1d9a8`
+(`runs/2026-12-25-vector-unit-reset-clear.md`). The stock stitch of
+`ff1d9a8` stopped there (below), and the make was started again at
+`744850b`, keeping the start by its content stamps; `03c9866` changed only
+the drop's typed die.
+
+| target | where it stands at this commit |
+|---|---|
+| `make full-vector_unit` (revision 1) | start recorded (synthesis 5.1, floorplan 2.7, global placement 7.8 min); stock stitch 20 chains (p1: 428 five times, 426, and 446 twice); tool stitch 16 chains, 7,502 bits, 8 latches, with the two `clear_meta_q` flops found as synchronizer first stages (search 35 s of a 344 s pass at a load of about 30; restitch 80 s); the tool branch's global route ended with setup met in the flow's view (worst 0 ps at a lockup latch D pin, where the latch borrows), the stock specification branch's at +5.5 ps; when this commit was made the stock specification branch was detail-routed (120.6 min at a load of 25 to 50, against 33.9 min in release 2.1's first run), the tool branch's detailed route was running and the stock branch was still in its global route's setup repair (-15.5 ps at iteration 698); no hold repair had run, and nothing was judged |
+| `make -C tests/cases/vector_unit drop` | start recorded; the tool branch's reuse kept 59.5% (p0) and 54.5% (p1) of previous hops, estimated scan wire 16,362.3 um against 14,191.2 um for a fresh stitch; three branches through the tree beside revision 1 (`FULL_CORES=4`, held for an hour while revision 1's global routes ran); their global routes were stopped for memory before a CI rehearsal; not routed or judged |
+| sign-off of the RTL alone | `signoff --only design,bench`: 14 of 14 and 5 of 5 items; `--only coverage,mutants`: 3 of 3 and 2 of 2 |
+
+| part | state | figure | from |
+|---|---|---|---|
+| RTL: every flop of a domain resets at one edge | done | the clear is the pin through two plain flops; the synchronizer output gates only the ports, which also wait for the clear | `ff1d9a8` |
+| bench test of a core reset at an idle crossing | done | both half-rate phases, run again with `VECTOR_UNIT_LATE_RESET`; fails every seed of both revisions on two copies of the earlier RTL with a crossing group reset one edge late, and passes all six seeds of both revisions on the present RTL | `make smoke` |
+| sign-off crossings on the synthesized netlist | pass | 6 of 6 items at `ff1d9a8`; the first version (`33d213e`, one plain flop sampling `meta_q`) failed it | run record |
+| scan specifications | changed | the clear flops are scanned; revision 1's p1 MAXBITS 445 became 446 by the rule; `drop_census.py --check` passes with the drop's counts unchanged (385 flops changed) | `744850b` |
+| planted faults | run | F003 (meta_q cleared to 1) is now equivalent, since the ports wait for the clear; draw 10 added F022 in the synchronizer, caught; the CI rehearsal of `e002be8` ran the whole table: 17 caught, 0 missed, 5 equivalent | `tests/faults/equivalent.csv` |
+| CI | rehearsed | `e002be8` passed in 3,151 s beside the full-size runs (load 18 to 50) | `.ci/run` on a clean clone with an empty HOME |
+
 ### Release 1.0
 
 Release 1.0 is the vector unit run of
@@ -287,15 +311,15 @@ probes or reading.
 
 Parts not built yet and bars missed:
 
-- *open* Release 2.1's three full-size targets of one commit have not
-  finished (Status, Release 2.1): revision 1 of the vector unit has its
-  three final databases and stopped in its judging, and the drop in its
-  detailed routing. They resume from their kept stages. The drop's `make
-  drop` of `fedbe91` exited 2 on a stock shift-hold miss that the row
-  `vector_unit_drop-stock:slack:*hold/shift/*` now covers before the run;
-  it has not been judged with that row.
+- *open* No vector unit layout of the present RTL is judged. The reset
+  change (Status, Vector unit after the reset change) makes every earlier
+  vector unit figure one of the earlier netlist, and the new runs of `make
+  full-vector_unit` and `make -C tests/cases/vector_unit drop` had not
+  finished at this commit. They resume from their kept stages; until then
+  no vector unit bar is shown met on the present RTL, and neither revision
+  is signed off again. Release 2.1's targets of one commit wait on them.
 - *open* Revision 1's `signoff/pending` rows from the rebuilt release 1.0
-  commit stand until its release 2.1 run is judged: max slew on its stock
+  commit stand until its new run is judged: max slew on its stock
   specification branch (one 117-load repair buffer net, 0.350 ns), the leaf
   clock slew at one flop (65.3 ps tool, 62.0 ps stock) and one stock SI pin
   (0.328 ns). The 20% slew margin of the branch repairs and the SRAM clock
@@ -303,10 +327,11 @@ Parts not built yet and bars missed:
   slew miss of that kind. A row under which nothing fails then fails
   sign-off, so each must go in a commit of its own, judged again from the
   kept databases.
-- *open* CI under 20 minutes on a quiet machine is not shown. The rehearsal
-  of `5f72000` took 1,779 s at a load of 38 to 45 beside a full-size repair
-  and failed on planted fault F020 alone, which the next commit's test
-  catches; no rehearsal ran after it.
+- *open* CI under 20 minutes on a quiet machine is not shown. Rehearsals
+  beside the vector unit's full-size run, at a load of 25 to 40 on 15
+  cores: `265437a` passed in 2,630 s; `ff1d9a8` took 2,631 s and failed on
+  F003 alone, which is now listed as equivalent; `e002be8` passed in
+  3,151 s. Every later commit changes documents only.
 
 Tool:
 
@@ -530,6 +555,21 @@ Judging tools:
   well as the tool branch.
 
 Test blocks and tests:
+
+- The vector unit's clear flops (`u_core_rst_sync.clear_q` and
+  `u_half_rst_sync.clear_q`) each drive every flop of their domain, and
+  neither is dont-touch, unlike revision 2's `half_reset_sync_q`. No flow
+  step clones a register, and `tools/frozen` would not show it if one did.
+- A reset pin pulse shorter than two clock periods can close the vector
+  unit's ports without reaching the clear, so the domain is not reset; the
+  Resets section requires two periods, and the bench holds every reset
+  longer.
+- `VECTOR_UNIT_LATE_RESET` delays the clear's assertion only. The case in
+  which `meta_q` and `clear_meta_q` resolve a release at different edges,
+  which is why the ports wait for both, is not modelled by the bench.
+- F003 (meta_q cleared to 1) is equivalent by the argument in
+  `tests/faults/equivalent.csv`, which rests on the two-period reset; no
+  formal proof was run.
 
 - The load-store unit synthesizes to 16,725 cells against the estimate of
   about 25,000, with the 2,445 flops its specification sized; we did not
