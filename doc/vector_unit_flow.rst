@@ -136,6 +136,16 @@ it has risen with every period the placer was given, and the stock branch
 met setup at sign-off by 16.6 ps at the slow corner (run record of the
 branches at 1810 ps).
 
+Those figures are the earlier netlist's. The present RTL, with its reset
+clears (vector unit document, Resets), has 66,471 instances (7,507 flops)
+and 12,785 um2 (61%) at global placement, and its start, the one that
+``start.sha256`` records, gives a placed limit of 1774 ps at 1810 ps
+(+36.4 ps, on the same worst path into ``lane[l].u_lane.acc_q``), and the
+half-rate clock's limit is 1745 ps of 3620 (``make placed-timing`` at
+``72f611c``). By the rule above that is 38 ps short
+(1774 + 74 = 1848). The clock stays at 1810 ps; what the repairs and
+sign-off made of it is in the run record of the reset change.
+
 Floorplan
 ---------
 

@@ -108,6 +108,21 @@ by a median of 2.50 um (95th percentile 7.23 um, largest 22.16 um; 2.09,
 is 0.000 0.000 148.540 148.540 in the database, given 0 0 147.931
 147.931`), and `03c9866` types the new one.
 
+`make placed-timing` at `72f611c` on revision 1's start (ideal clocks,
+placement parasitics, slow corner; clock 1810 ps):
+
+```
+Design area 12785 um^2 61% utilization.
+instances 66471, flops 7507
+clk period_min = 1773.59 fmax = 563.83
+clk_half period_min = 1744.66 fmax = 573.18
+worst slack max 36.41
+Startpoint: s3_acc_q[0]$_SDFF_PN0_
+Endpoint: lane[0].u_lane.acc_q[95]$_SDFFE_PN0P_
+```
+
+The earlier netlist's start gave 1760 ps (+50 ps) on the same path.
+
 Sign-off on the sources alone (`--only design,bench` and `--only
 coverage,mutants`, each with its own `--out`) passed: design 14 of 14, bench
 5 of 5, coverage 3 of 3 and mutants 2 of 2 items.
