@@ -12,19 +12,19 @@ load_store_unit-tool,setup_slack_ns,0.01146
 load_store_unit-tool,synth_cells,16725
 load_store_unit-tool,timed_endpoints,10046
 load_store_unit-tool,wire_length_um,64895
-vector_unit-tool,cell_area_um2,8981.72
-vector_unit-tool,core_area_um2,20663.5
-vector_unit-tool,die_area_um2,21883.6
-vector_unit-tool,excepted_endpoints,326
+vector_unit-tool,cell_area_um2,9072.58
+vector_unit-tool,core_area_um2,20826.8
+vector_unit-tool,die_area_um2,22064.1
+vector_unit-tool,excepted_endpoints,334
 vector_unit-tool,exceptions,9
-vector_unit-tool,hold_slack_ns,0.003177
+vector_unit-tool,hold_slack_ns,0.0019
 vector_unit-tool,max_delays_ns,1
 vector_unit-tool,period_ns,1.81
-vector_unit-tool,power_mw,28.6139
+vector_unit-tool,power_mw,28.7317
 vector_unit-tool,setup_slack_ns,0
-vector_unit-tool,synth_cells,70896
-vector_unit-tool,timed_endpoints,31204
-vector_unit-tool,wire_length_um,343592
+vector_unit-tool,synth_cells,71471
+vector_unit-tool,timed_endpoints,31220
+vector_unit-tool,wire_length_um,348187
 vector_unit_drop-tool,cell_area_um2,8885.94
 vector_unit_drop-tool,core_area_um2,20663.5
 vector_unit_drop-tool,die_area_um2,21883.6
