@@ -74,34 +74,56 @@ revisions synthesize to new netlists (revision 1: 71,471 cells and 7,507
 flops, sha256 `1e8fccee...`; revision 2: 70,104 cells and 7,322 flops), so
 no vector unit layout or figure in the sections Release 1.0, Release 2.0 and
 Release 2.1 below describes the present RTL. Each comes from the earlier
-netlist at the commit it names, and the starts recorded in
-`tests/cases/vector_unit/start.sha256` and `start_r2.sha256` are that
-netlist's. The new run of both revisions is in the section Vector unit after
-the reset change. The load-store unit is unchanged.
+netlist at the commit it names. The starts recorded in
+`tests/cases/vector_unit/start.sha256` and `start_r2.sha256` are the
+present netlist's. The load-store unit is unchanged.
+
+Revision 1 of the present RTL has been run through `make
+full-vector_unit` and judged. `make bars` ends `BARS MET`, and the whole
+`signoff run` on its tool branch ends `SIGNOFF PASS` with 26 checks
+passed. The netlist drop of the present RTL is globally routed and not yet
+judged (section Vector unit after the reset change).
 
 ### Vector unit after the reset change
 
-`make full-vector_unit` and the netlist drop run in one clean clone whose
-build folder was empty at `ff1d9a8`
-(`runs/2026-12-25-vector-unit-reset-clear.md`). The stock stitch of
-`ff1d9a8` stopped there (below), and the make was started again at
-`744850b`, keeping the start by its content stamps; `03c9866` changed only
-the drop's typed die.
+Both targets run in one clean clone whose build folder was empty at
+`ff1d9a8` (`runs/2026-12-25-vector-unit-reset-clear.md`). The make was
+started again at `744850b` after the stock stitch stopped, and at
+`72f611c` after a machine stop, each time from its kept stages (no stage
+input changed after `744850b`; `03c9866` changed only the drop's typed
+die). Judging ran at `72f611c`, `d20b5b6` and `8890c39`; the commits after
+`72f611c` changed only documents, `signoff/pending` and `runs/signoff.csv`.
 
 | target | where it stands at this commit |
 |---|---|
-| `make full-vector_unit` (revision 1) | start recorded (synthesis 5.1, floorplan 2.7, global placement 7.8 min); stock stitch 20 chains (p1: 428 five times, 426, and 446 twice); tool stitch 16 chains, 7,502 bits, 8 latches, with the two `clear_meta_q` flops found as synchronizer first stages (search 35 s of a 344 s pass at a load of about 30; restitch 80 s); the tool branch's global route ended with setup met in the flow's view (worst 0 ps at a lockup latch D pin, where the latch borrows), the stock specification branch's at +5.5 ps; when this commit was made the stock specification branch was detail-routed (120.6 min at a load of 25 to 50, against 33.9 min in release 2.1's first run), the tool branch's detailed route was running and the stock branch was still in its global route's setup repair (-15.5 ps at iteration 698); no hold repair had run, and nothing was judged |
-| `make -C tests/cases/vector_unit drop` | start recorded; the tool branch's reuse kept 59.5% (p0) and 54.5% (p1) of previous hops, estimated scan wire 16,362.3 um against 14,191.2 um for a fresh stitch; three branches through the tree beside revision 1 (`FULL_CORES=4`, held for an hour while revision 1's global routes ran); their global routes were stopped for memory before a CI rehearsal; not routed or judged |
-| sign-off of the RTL alone | `signoff --only design,bench`: 14 of 14 and 5 of 5 items; `--only coverage,mutants`: 3 of 3 and 2 of 2 |
+| `make full-vector_unit` (revision 1) | every branch built and judged, `BARS MET`; the judging of the tool and stock specification branches ran by hand as soon as their final databases were written, and `make full` was stopped when it began judging them again (run record, Judging) |
+| `make -C tests/cases/vector_unit drop` | start recorded; the tool branch's reuse kept 59.5% (p0) and 54.5% (p1) of previous hops, estimated scan wire 16,362.3 um against 14,191.2 um for a fresh stitch; the three branches globally routed (global routes of 80.3, 79.5 and 208.3 minutes, beside revision 1 at a nice level of 19); detailed routing, repair and judging not run. Its first detailed route was stopped a minute in, to leave memory for revision 1's judging |
+| whole `signoff run` on revision 1's tool branch | `SIGNOFF PASS`, 26 checks passed (DRC, LVS, gate simulation, slack, clocks, routing, crossings, equivalence, bench, coverage and mutants among them); `runs/signoff.csv` written by it with `--record` |
+
+| bar (vector unit, revision 1) | state | figure | from |
+|---|---|---|---|
+| chains within MAXBITS, balanced where capacity allows, ORDERED intact | met, tool and stock specification branches | tool: 16 chains, p0 8 x 473 bits (MAXBITS 520), p1 4 x 446 (MAXBITS 446, binding), 2 x 484 and 2 x 483 (MAXBITS 500); stock specification: the stock stitcher's 20 chains; chain checker PASS on both | run of `72f611c` |
+| every chain shifts in simulation of the final netlist | met, both | 976 shift cycles on 68,583 cells (tool), 1,044 on 68,543 (stock specification) | same run |
+| functional logic unchanged | met, both | `signoff` equiv, 6 of 6 | same run |
+| zero shift-mode hold violations at the fast corner, register and output | met, both | tool after its repair: +1.9 ps register, +8.1 ps output; stock specification: +1.3 and +9.4 ps | same run |
+| a lockup latch on every hop that needs one, none elsewhere | met | 8 latches on the 8 hops between clock source points (tool), chain checker PASS | same run |
+| routed scan length at least 10% below the stock stitcher | met | same start and chains, after the repair: 13,181.8 um against 18,528.0 um, 28.9% below; tool branch's own chains 13,138.6 um (29.1% below) | same run |
+| functional setup, hold and DRC no worse than the stock branch | met | setup at the slow corner met in both (tool 0 ps at lockup latch D pins that borrow, +29.8 ps without borrowing; stock +14.7 ps); hold at the fast corner tool +6.6 ps against stock +1.2 ps; 0 router violations in every branch | same run (`make bars`) |
+| added cell area within 2% | met | +0.01% | same run |
+| dont-touch flops and SRAM boundary registers keep place, orientation and master | met | 0 of 515 changed in every branch | same run |
+| legal placement | met | `signoff` placement, both branches | same run |
+| one pass under 15 minutes on the vector unit, rerouting apart | met | stitch 344 s (search 35 s) at a load of about 30, restitch 80 s; hold repair 403 s without its ECO route (1,407 s routing, 12 threads) | same run |
 
 | part | state | figure | from |
 |---|---|---|---|
 | RTL: every flop of a domain resets at one edge | done | the clear is the pin through two plain flops; the synchronizer output gates only the ports, which also wait for the clear | `ff1d9a8` |
 | bench test of a core reset at an idle crossing | done | both half-rate phases, run again with `VECTOR_UNIT_LATE_RESET`; fails every seed of both revisions on two copies of the earlier RTL with a crossing group reset one edge late, and passes all six seeds of both revisions on the present RTL | `make smoke` |
-| sign-off crossings on the synthesized netlist | pass | 6 of 6 items at `ff1d9a8`; the first version (`33d213e`, one plain flop sampling `meta_q`) failed it | run record |
+| sign-off crossings | pass | 6 of 6 items on the synthesized netlist at `ff1d9a8` and on every branch's final database; the first version (`33d213e`, one plain flop sampling `meta_q`) failed it | run record |
 | scan specifications | changed | the clear flops are scanned; revision 1's p1 MAXBITS 445 became 446 by the rule; `drop_census.py --check` passes with the drop's counts unchanged (385 flops changed) | `744850b` |
 | planted faults | run | F003 (meta_q cleared to 1) is now equivalent, since the ports wait for the clear; draw 10 added F022 in the synchronizer, caught; the CI rehearsal of `e002be8` ran the whole table: 17 caught, 0 missed, 5 equivalent | `tests/faults/equivalent.csv` |
-| CI | rehearsed | `e002be8` passed in 3,151 s beside the full-size runs (load 18 to 50) | `.ci/run` on a clean clone with an empty HOME |
+| start timing | measured | placed limit 1774 ps at the 1810 ps clock (+36.4 ps), 38 ps short by the flow's clock rule; the branches met setup at sign-off all the same (above) | `make placed-timing` at `72f611c`; Vector unit flow, Clock period |
+| `signoff/pending` | cleared of revision 1's stale rows | the tool branch's clock slew row, the stock specification branch's slew row and the stock branch's clock slew and max slew rows had nothing left under them and are gone; the stock branch's shift-mode output hold row stays with this run's figures | `d20b5b6`, `8890c39` |
+| CI | rehearsed, failed under load | `e002be8` passed in 3,151 s beside the full-size runs; `8890c39`, run beside two full-size sign-offs, failed three developer tests that budget or time the search by the clock (Known issues) and was stopped at 43 minutes; the last landing's CI passed in 2,412 s | `.ci/run` on a clean clone with an empty HOME |
 
 ### Release 1.0
 
@@ -259,10 +281,11 @@ The vector unit's make was stopped between stages, after its three detailed
 routes, and started again at `d309d3d`, the new repair, keeping every stage
 whose inputs were unchanged by its content stamp; the load-store unit ran
 whole at `ffaee61` and again at `d309d3d`
-(`runs/2026-12-24-vector-unit-release-2.1-partial.md`). None has finished at
-the final commit: each resumes from its kept stages.
+(`runs/2026-12-24-vector-unit-release-2.1-partial.md`). None finished on the
+earlier netlist, and the reset change replaced the vector unit's inputs
+(Status).
 
-| target | state | where it stands at this commit |
+| target | state | where it stood on the earlier netlist |
 |---|---|---|
 | `make full-load_store_unit` | exit 0 at `d309d3d`, to be run again at the final commit | at `d309d3d` (repairs rerun with the new route, every other stage kept): exit 0, `BARS MET` with the new bar on both hodden branches (4 of 4 rule nets kept, 0 changed nets, 0 pairs under spacing), routed scan 2,969.4 um on the tool branch against 4,351.2 um (31.8% below), sign-off `--only timing,layout,logic` passing its 18 checks on every branch; whole at `ffaee61` its three final databases came out byte for byte as at `fedbe91`. `7875356`'s change to the pass's printed last line reruns its repairs |
 | `make full-vector_unit` (revision 1, today's flow) | not finished | start byte for byte as recorded; three branches detail-routed one at a time under the build lock (36.8, 38.0 and 33.9 min); the tool branch's repair at `d309d3d`: 6 delay cells, rules in force on 39 nets with 2 router steps, 0 violations on the pass's nets (128 of 134 on rule nets, supply nets and cells alone), 0 rule nets and 0 other nets rerouted, ECO route 874 s of the pass's 1,187 s, status 0; the stock specification branch's repair likewise (5 cells, 39 rule nets kept, 0 rerouted, status 0, 2,122 s of 2,737 s at a load of 38 to 45); both pass the rule spacing measurement run by hand; the judging was running at the stop, and `7875356` reruns both repairs |
@@ -311,22 +334,20 @@ probes or reading.
 
 Parts not built yet and bars missed:
 
-- *open* No vector unit layout of the present RTL is judged. The reset
-  change (Status, Vector unit after the reset change) makes every earlier
-  vector unit figure one of the earlier netlist, and the new runs of `make
-  full-vector_unit` and `make -C tests/cases/vector_unit drop` had not
-  finished at this commit. They resume from their kept stages; until then
-  no vector unit bar is shown met on the present RTL, and neither revision
-  is signed off again. Release 2.1's targets of one commit wait on them.
-- *open* Revision 1's `signoff/pending` rows from the rebuilt release 1.0
-  commit stand until its new run is judged: max slew on its stock
-  specification branch (one 117-load repair buffer net, 0.350 ns), the leaf
-  clock slew at one flop (65.3 ps tool, 62.0 ps stock) and one stock SI pin
-  (0.328 ns). The 20% slew margin of the branch repairs and the SRAM clock
-  buffers ran on the drop, whose three branches pass `clocks` and have no
-  slew miss of that kind. A row under which nothing fails then fails
-  sign-off, so each must go in a commit of its own, judged again from the
-  kept databases.
+- *open* The netlist drop of the present RTL is not judged, so release
+  2.0's vector unit bars are shown met only on the earlier netlist (Release
+  2.0). Its three branches are globally routed and kept; `make -C
+  tests/cases/vector_unit drop` resumes at their detailed routes; three
+  detailed routes one at a time, two repairs and the judging remain. Release 2.1's targets of one commit wait on it.
+- *open* Three developer tests fail under heavy load: in the CI rehearsal
+  of `8890c39`, beside two full-size sign-offs, `make test` failed
+  `test_improve_chains_is_deterministic`,
+  `test_restitch_with_previous_keeps_the_present_order` and
+  `test_vector_unit_size_in_seconds` (`plan_stitch took 293.2 s`), each of
+  which budgets or times the search by the clock, so that a loaded machine
+  stops it at another point. The same tests passed in the rehearsal of
+  `e002be8` and in the last landing's CI. They are not yet made independent
+  of the machine's load.
 - *open* CI under 20 minutes on a quiet machine is not shown. Rehearsals
   beside the vector unit's full-size run, at a load of 25 to 40 on 15
   cores: `265437a` passed in 2,630 s; `ff1d9a8` took 2,631 s and failed on
@@ -581,10 +602,19 @@ Test blocks and tests:
   a few ps later on one side would fail there.
 - On this drop no stock stitcher class gains a chain, so design review row
   16 rests on its unit case.
-- Three full-size steps were killed by the kernel for memory (the
+- Five full-size steps were killed by the kernel for memory (the
   rebuild's stock specification repair, run again alone, the first clock
-  spacing check, and a whole-die router check after a full-size route in
-  one session, at 40 GB; the tiled check in a fresh session ran).
+  spacing check, a whole-die router check after a full-size route in one
+  session, at 40 GB, where the tiled check in a fresh session ran; and, in
+  the run of the reset change, the tool branch's hold repair 10 minutes into
+  its 24 GB ECO route with a judging sign-off beside it, and one tile of a
+  whole sign-off's routing check beside a detailed route; both ran again
+  with no detailed route beside them). The build lock keeps detailed routes and repairs apart, but
+  nothing keeps judging away from them.
+- The stock branch's global-route setup repair on the present netlist took
+  8,580 s of a 157-minute stage (the tool branch's repair 4,747 s), most of its
+  786 iterations at -23.6 to -15.5 ps: the longest stage of any branch, and
+  one that a machine stop sends back to its start.
 - CI runs the load-store unit at full size beside the reduced vector unit.
   Three planted-fault rows of the repair (F019 to F021) each run the tiny
   block's repair three times and take the longest; they start once their

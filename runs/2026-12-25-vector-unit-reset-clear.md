@@ -137,17 +137,24 @@ sha256`). The drop's stages up to global routing ran beside it with
 branches with `STOCK_UNTIL`, `TOOL_UNTIL` and `STOCKSPEC_UNTIL` set to
 `global_route`, so that its detailed routes could not take the build lock
 ahead of revision 1's. They were held from 11:18 to 12:18 while revision
-1's global routes ran, which the drop's tree times include, and stopped at
-12:41 to free memory for a CI rehearsal.
+1's global routes ran, and stopped at 12:41 to free memory for a CI
+rehearsal. Every run then ended with the machine's stop at about 14:30,
+with the stock branch's global route and the tool branch's detailed route
+unfinished.
+
+The build folder survived the stop. At 14:42 the clone was brought to
+`72f611c` (documents and the drop's start record only, so no stage input
+changed) and `make -C tests/cases/vector_unit full` started again from the
+kept stages, with the drop's global routes beside it at a nice level of 19.
 
 | stage (minutes) | stock | tool | stock specification |
 |---|---|---|---|
-| revision 1 stitch | 3.0 | 5.7 | 5.7 |
-| revision 1 tree | 26.2 | 25.7 | 25.7 |
-| revision 1 global routing | over 180, not finished | 92.3 | 44.0 |
-| revision 1 detailed routing, one at a time | waiting | running | 120.6 |
-| drop stitch | 0.8 | 1.7 | 1.9 |
-| drop tree (an hour of it held) | 95.0 | 96.9 | 97.5 |
+| stitch | 3.0 | 5.7 | 5.7 |
+| tree | 26.2 | 25.7 | 25.7 |
+| global routing | 157.2 (second start) | 92.3 | 44.0 |
+| detailed routing, one at a time | 72.5 | 79.0 | 120.6 |
+| hold repair, one at a time | none | 30.2 (second try) | 34.1 |
+| final report | 6.3 | 5.4 | 4.9 |
 
 ```
 hodden stitch: 16 chains, 7502 bits, 8 latches, 7562 edits
@@ -159,27 +166,153 @@ hodden restitch: 80 s
 
 The stitch took 344 s against 39 s in the release 1.0 run, of which the
 search took 35 s; the rest went to reading the database and Liberty at a
-load of about 30 from three branches and a CI rehearsal. The global routes
-of the tool and stock specification branches ended with setup met in the
-flow's view (worst 0 ps at a lockup latch D pin, and +5.5 ps). The stock
-branch's setup repair at global routing was at -23.6 ps from its 250th to
-its 400th iteration and at -15.5 ps at its 698th, after three hours.
+load of about 30 from three branches and a CI rehearsal.
 
-The drop's tool branch reused the order of revision 1's restitch: 59.5%
-(p0) and 54.5% (p1) of previous hops kept, estimated scan wire 16,362.3 um
-against 14,191.2 um for a fresh stitch (64.3%, 56.8%, 13,285.4 and 13,190.1
-um on the earlier netlist).
+The stock branch's setup repair at global routing, started afresh, began
+at -64.2 ps on 285 endpoints, spent its first 685 iterations between -23.6
+and -17.9 ps, the next hundred at -15.5 ps on 98 endpoints, and its last
+step, which resized 107 cells, ended at +4.7 ps in the flow's view: 8,580 s
+of repair in a global route of 157 minutes. The tool branch's began at
+-61.9 ps and the stock specification branch's at -71.9 ps.
 
-At 13:40 the stock specification branch's detailed route had taken 120.6
-minutes (33.9 in release 2.1's first run on the earlier netlist, at a
-lower load), the tool branch's was running, and no hold repair had run.
-Both makes resume from their kept stages.
+The tool branch's first hold repair was killed by the kernel's
+out-of-memory killer ten minutes into its ECO route (24 GB), while the
+stock specification branch's judging sign-off ran beside it:
+
+```
+hodden repair-hold: E_TOOL: repair_hold_eco.tcl failed with status -9
+Out of memory: Killed process 14037 (openroad.bin) total-vm:25035352kB, anon-rss:24265576kB
+```
+
+`make tool` then ran the repair stage again from the kept route, alone in
+the lock, and judging processes were marked as the killer's first choice
+from then on. Both repairs:
+
+```
+tool       3 endpoints repaired with 6 cells in 1 rounds, 0 scan endpoints under the 1 ps margin, 0 misses or violations created, 1810 s
+           round 0 worst scan hold -68.468 ps (scan_out[0], scan_out[17], scan_out[10]); round 1 +8.064 ps
+           ECO route 1407 s of the pass's 1810 s
+stockspec  2 endpoints repaired with 4 cells in 1 rounds, 0 scan endpoints under the 1 ps margin, 0 misses or violations created, 2045 s
+           round 0 worst scan hold -67.05 ps; round 1 +9.423 ps
+           ECO route 1667 s of the pass's 2045 s
+```
+
+Without its ECO route the tool branch's repair took 403 s. The router's
+check after each ECO route counted 155 (tool) and 139 (stock
+specification) Metal Spacing markers, none on an edited or rerouted net or
+cell, nearly all between clock nets under their rule and VDD; sign-off's
+`routing` and `drc` pass the tool branch (below).
+
+## Judging
+
+`make full` ran its judging line from the stock branch: `signoff-stock`
+and `borrow-stock`. The tool and stock specification branches had been
+judged by hand as soon as their final databases were written, with the
+same targets (`judge-tool`, `judge-stockspec`, `frozen-*`,
+`rule-spacing-*`, `measure`). When `make full` went on to judge the tool
+branch a second time it was stopped, and its first step had emptied the
+tool branch's sign-off folder, so `signoff-tool` and `borrow-tool` ran
+once more before `make bars`.
+
+| figure | stock | tool | stock specification |
+|---|---|---|---|
+| routed scan length | 18,528.0 um | 13,138.6 um (29.1% below stock) | 13,181.8 um (28.9% below stock) |
+| functional setup without borrowing, slow | +14.7 ps | +29.8 ps (3 lockup latch D pins borrow, 115 ps at most) | +33.0 ps |
+| chain checker, shift test | (stock chains) | PASS, PASS (16 chains, 976 cycles, 68,583 cells) | PASS, PASS (20 chains, 1,044 cycles, 68,543 cells) |
+| protected cells changed since the start | 0 of 515 | 0 of 515 | 0 of 515 |
+| clock-rule spacing of the repair's wires | - | 40 of 40 rule nets kept, 0 pairs under | 40 of 40, 0 pairs under |
+| `signoff --only timing,layout,logic` | fails output hold in shift mode (pending) and two stale pending rows | passes all but one stale pending row; run again with the rows of `8890c39`: 19 checks passed, `SIGNOFF PARTIAL` | passes all but one stale pending row |
+
+The judging sign-offs failed on pending rows under which nothing failed any
+more: the tool branch's clock slew row, the stock specification branch's
+slew row, and the stock branch's clock slew and max slew rows. The rows
+named two changes made since they were written, the tree hook's own buffer
+for each SRAM clock pin and the branch repairs' 20% slew margin; neither
+miss came back (worst slews in `make bars` below), and all four rows were
+taken out. The stock
+branch misses shift-mode output hold at 2 of 82 scan outputs, worst
+`scan_out[1]` at -58.5 ps (slow), -53.1 ps (typical) and -47.5 ps (fast);
+that row stays.
+
+`make bars`:
+
+```
+scan length        stock 18528.014 um, stockspec 13181.796 um, cut 28.85% (at least 10%), margin +18.85%  met
+setup/func/SS      stock 0.014744 ns with 0 failing by 0 ns, tool 0.000000 ns with 0 failing by 0 ns, margin +0.000000 ns, +0 endpoints, +0 ns  met
+setup/func/FF      stock 0.505000 ns with 0 failing by 0 ns, tool 0.000000 ns with 0 failing by 0 ns, margin +0.000000 ns, +0 endpoints, +0 ns  met
+hold/func/SS       stock 0.016052 ns with 0 failing by 0 ns, tool 0.024027 ns with 0 failing by 0 ns, margin +0.024027 ns, +0 endpoints, +0 ns  met
+hold/func/FF       stock 0.001198 ns with 0 failing by 0 ns, tool 0.006590 ns with 0 failing by 0 ns, margin +0.006590 ns, +0 endpoints, +0 ns  met
+DRC                stock 0, tool 0 router violations, margin +0  met
+cell area          stock 9071.311 um2, tool 9072.580 um2, added +0.01% (at most 2%), margin +1.99%  met
+dont-touch cells and SRAM boundary registers unmoved stock 0 of 515 changed, tool 0 of 515 changed, stockspec 0 of 515 changed  met
+setup without borrow tool stock 0.014744 ns at lane[1].u_lane.acc_q[208]$_SDFFE_PN0P_/D (largest borrow none), tool 0.029760 ns at lane[5].u_lane.acc_q[159]$_SDFFE_PN0P_/D (largest borrow 0.115400 ns at hodden_lockup_c8_1, 3 pins), margin +0.029760 ns  met
+setup without borrow stockspec stock 0.014744 ns at lane[1].u_lane.acc_q[208]$_SDFFE_PN0P_/D (largest borrow none), stockspec 0.033019 ns at lane[1].u_lane.acc_q[10]$_SDFFE_PN0P_/D (largest borrow none), margin +0.033019 ns  met
+max slew tool      stock 0 pins over, worst _111676_/A 0.2764 ns (at most 0.32) in slew/func/SS; tool 0 pins over, worst _075604_/C 0.2672 ns (at most 0.32) in slew/func/SS, 6 items  met
+max slew stockspec stock 0 pins over, worst _111676_/A 0.2764 ns (at most 0.32) in slew/func/SS; stockspec 0 pins over, worst _075604_/C 0.2787 ns (at most 0.32) in slew/func/SS, 6 items  met
+max capacitance tool stock 0 pins over, worst _107465_/Y 19.84 fF (at most 23.04) in capacitance/func/FF; tool 0 pins over, worst _107465_/Y 19.68 fF (at most 23.04) in capacitance/func/FF, 6 items  met
+max capacitance stockspec stock 0 pins over, worst _107465_/Y 19.84 fF (at most 23.04) in capacitance/func/FF; stockspec 0 pins over, worst _107465_/Y 19.39 fF (at most 23.04) in capacitance/func/FF, 6 items  met
+no wire changed by the pass inside a clock net's rule spacing tool 40 of 40 rule nets kept, 9 changed nets, 0 pairs under their spacing  met
+no wire changed by the pass inside a clock net's rule spacing stockspec 40 of 40 rule nets kept, 6 changed nets, 0 pairs under their spacing  met
+tool length        stock 18528.014 um, tool 13138.579 um, cut 29.09% (for information)
+chains tool        CHAINCHECK PASS, 16 chains, 0 faults  met
+shift test tool    SHIFT PASS, 68583 cells, 976 shift cycles; Verilator build 100.4 s, simulation 0.03 s  met
+logic equivalence tool equiv pass, 6 of 6 items passed  met
+shift hold tool    hold/shift/FF 0.0019 ns (at least 0), cmd_mask[6] to cmd_fifo_q[57]$_SDFFE_PN0P_/D; output_hold/shift/FF 0.008064 ns (at least 0), u_result.parity_fall_q[3]$_SDFFE_NN0P_/QN to scan_out[0]  met
+legal placement tool placement pass, 4 of 4 items passed  met
+chains stockspec   CHAINCHECK PASS, 20 chains, 0 faults  met
+shift test stockspec SHIFT PASS, 68543 cells, 1044 shift cycles; Verilator build 150.4 s, simulation 0.08 s  met
+logic equivalence stockspec equiv pass, 6 of 6 items passed  met
+shift hold stockspec hold/shift/FF 0.00125 ns (at least 0), cmd_data[8] to cmd_fifo_q[16]$_SDFFE_PN0P_/D; output_hold/shift/FF 0.009423 ns (at least 0), u_result.parity_fall_q[3]$_SDFFE_NN0P_/QN to scan_out[1]  met
+legal placement stockspec placement pass, 4 of 4 items passed  met
+BARS MET
+```
+
+## Whole sign-off of the tool branch
+
+`signoff run signoff/vector_unit.toml -D branch=tool --record` first ran
+beside the stock branch's detailed route, and the kernel killed one of its
+routing tiles for memory:
+
+```
+ERROR routing      3 of 4 items passed, 639 s
+        error rules: openroad exited with -9: [INFO DRT-0177] GCELLGRID Y 0 DO 61 STEP 2428 ;; see .../routing/tile17.log
+```
+
+Run again from 18:51 to 19:12, with no detailed route beside it and the
+pending list of `d20b5b6`, it passed
+every check and wrote `runs/signoff.csv`:
+
+```
+PASS  lvs          7 of 7 items passed, 669 s
+PASS  gatesim      4 of 4 items passed, 549 s
+PASS  drc          3 of 3 items passed, 1155 s
+PASS  slack        42 of 42 items passed, 499 s
+PASS  electrical   13 of 13 items passed, 470 s
+PASS  clocks       13 of 13 items passed, 1232 s
+PASS  routing      4 of 4 items passed, 1290 s
+N/A   record       13 figures were written to runs/signoff.csv, not compared
+SIGNOFF PASS vector_unit-tool: 26 passed; not applicable: lock, frozen, antenna, rebuilt, levels, goals, faults, record
+```
+
+A second whole run without `--record`, to compare the record, was started
+beside the tool branch's second judging and stopped for memory; it did not
+finish.
 
 ## Not run
 
-Nothing of either revision was judged at full size: no sign-off of a
-layout, no chain checker, shift test, scan length or `make bars`. The whole
-CI was rehearsed beside this run at `265437a` (pass, 2,630 s), `ff1d9a8`
-(F003 missed, 2,631 s) and `e002be8` (pass, 3,151 s; 17 faults caught, 0
-missed, 5 equivalent). The picture is revision 1's start of
-`ff1d9a8`.
+- The netlist drop's branches were globally routed (80.3, 79.5 and 208.3
+  minutes at a nice level of 19 beside revision 1) and kept. Its first
+  detailed route was stopped a minute in, to leave memory for revision 1's
+  judging; no drop branch is routed or judged.
+- No whole `signoff run` was made on the stock or stock specification
+  branches, and the stock branch's judging sign-off was not run again with
+  the pending rows of `8890c39`.
+- `make full` did not end by itself: it was stopped when its judging line
+  began to judge the tool branch a second time (Judging).
+- The picture is revision 1's tool branch at its final database.
+- CI rehearsals beside this run: `265437a` passed (2,630 s), `ff1d9a8`
+  missed F003 alone (2,631 s), `e002be8` passed (3,151 s; 17 faults caught,
+  0 missed, 5 equivalent). The rehearsal of `8890c39`, beside two
+  full-size sign-offs, failed three developer tests that budget or time
+  the search by the clock (`plan_stitch took 293.2 s`) and was stopped at
+  43 minutes.
