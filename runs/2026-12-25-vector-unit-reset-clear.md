@@ -145,7 +145,8 @@ unfinished.
 The build folder survived the stop. At 14:42 the clone was brought to
 `72f611c` (documents and the drop's start record only, so no stage input
 changed) and `make -C tests/cases/vector_unit full` started again from the
-kept stages, with the drop's global routes beside it at a nice level of 19.
+kept stages. The drop's global routes started beside it a minute later and
+ran at a nice level of 19 from 15:07.
 
 | stage (minutes) | stock | tool | stock specification |
 |---|---|---|---|
