@@ -584,7 +584,8 @@ Test blocks and tests:
 - A reset pin pulse shorter than two clock periods can close the vector
   unit's ports without reaching the clear, so the domain is not reset; the
   Resets section requires two periods, and the bench holds every reset
-  longer.
+  longer. On `half_rst_n` such a pulse also loses the words that the result
+  unit offers while `res_valid` is held low, with nothing flagged.
 - `VECTOR_UNIT_LATE_RESET` delays the clear's assertion only. The case in
   which `meta_q` and `clear_meta_q` resolve a release at different edges,
   which is why the ports wait for both, is not modelled by the bench.
