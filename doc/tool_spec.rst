@@ -685,8 +685,8 @@ Shift-hold repair
 -----------------
 
 ``hodden repair-hold`` runs on the routed block after the flow's final
-stage. It times shift mode at the fast corner for hold and at the slow corner
-for setup, pads every scan hop and scan output that misses hold with delay
+stage. It times shift mode at the fast and the slow corner for hold and at
+the slow corner for setup, pads every scan hop and scan output that misses hold with delay
 cells in front of its scan load, routes the changed nets again, extracts and
 times again, for three rounds at most. The timer, OpenRCX, the legalizer and
 the routers only measure and carry out. The pass picks every cell and place
@@ -739,8 +739,20 @@ holds with every input high) has no ``when`` condition. OpenSTA cannot prove
 such a condition in shift mode and would time no register behind a gate.
 Sign-off makes the same copies.
 
-Hold is read at every endpoint of the fast corner and setup at every endpoint
-of the slow corner, one path each.
+Hold is read at every endpoint of the fast corner and of the slow corner, and
+setup at every endpoint of the slow corner, one path each, in three processes
+(files ``timing_N_fast``, ``timing_N_slow_hold`` and ``timing_N_slow`` of round
+N). Sign-off judges hold at both corners, and the slow corner can bind a scan
+input port, whose input delay is a budget at the capture tree's arrival and
+grows with the corner more than the port's own path does. The two hold
+timings are merged into one hold view (``worst_hold``): each endpoint takes
+its lowest slack of the two, with that corner's check role, startpoint and
+master, and the fast corner where the two are equal; block, core, site and
+the cells of earlier rounds come from the fast corner, and a pin's facts from
+the fast corner where it has them, else from the slow. Every later step
+(repair, leftovers, created misses, the report's hold columns) reads the
+merged view. The comparison with ``--signoff-fast`` reads the fast corner's
+own timing. The typical corner is not timed.
 
 Scan endpoints
 ~~~~~~~~~~~~~~

@@ -278,8 +278,9 @@ option                                  default  meaning
 ======================================= ======== ===================================================
 ``--liberty-fast``                               Liberty files of the fast corner, where hold is
                                                  timed
-``--liberty-slow``                               Liberty files of the slow corner, where setup is
-                                                 timed
+``--liberty-slow``                               Liberty files of the slow corner, where setup and
+                                                 hold are timed (an endpoint is repaired against
+                                                 the worse hold of the two corners)
 ``--sdc``                                        the sign-off test-mode SDC with its derates (5% in
                                                  the test blocks). It is sourced with
                                                  ``::clock_tree_built`` set, as sign-off does.

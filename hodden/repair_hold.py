@@ -20,6 +20,14 @@ ROUNDS = 3
 MAX_CELLS = 6
 DERATE = 0.05
 CELL_PREFIX = "hodden_hold_"
+# Hold is timed at the fast and the slow corner, as sign-off judges both, and
+# each endpoint is repaired against the worse of the two. The fast corner
+# binds register hops. The slow corner can bind a scan input port: its input
+# delay is a budget at the capture tree's arrival, which grows with the
+# corner, while the port's own path grows less (1.1 ps of hold missed at the
+# slow corner and 1.2 ps met at the fast on the netlist drop's tool branch).
+# Each entry is (corner, side of the timer, label of its files).
+HOLD_VIEWS = [("fast", "min", "fast"), ("slow", "min", "slow_hold")]
 # The detailed router keeps routed nets through its first three iterations
 # (0 to 2) and stops as soon as it has no marker left, so a clean ECO route
 # ends there. One that still has markers goes on into the router's repair
@@ -96,6 +104,10 @@ class Timing:
     master: dict[str, str | None] = field(default_factory=dict)
     facts: dict[str, PinFacts] = field(default_factory=dict)
     cells: dict[str, tuple[str, tuple[float, float], str]] = field(default_factory=dict)
+    # For a hold view merged from several corners: the corner whose slack each
+    # endpoint takes, and each corner's own timing.
+    binding: dict[str, str] = field(default_factory=dict)
+    parts: dict[str, "Timing"] = field(default_factory=dict)
 
 
 def _pin_ref(key: str) -> PinRef | None:
@@ -158,6 +170,34 @@ def read_timing(path) -> Timing:
     if not complete:
         raise HoddenError("E_TOOL", f"{path} ends early")
     return timing
+
+
+def worst_hold(corners: dict[str, Timing]) -> Timing:
+    """One hold view of several corners' hold timings: each endpoint takes its
+    lowest slack, with that corner's role, startpoint and master; ties go to the
+    corner named first. Block, core, site and cells come from the first corner,
+    and a pin's facts from the first corner that has them."""
+    if not corners:
+        raise HoddenError("E_TOOL", "no hold timing to merge")
+    names = list(corners)
+    first = corners[names[0]]
+    merged = Timing(block=first.block, instance_count=first.instance_count, corner=first.corner,
+                    core=first.core, site=first.site, cells=dict(first.cells), parts=dict(corners))
+    for corner in names:
+        timing = corners[corner]
+        if timing.block != first.block:
+            raise HoddenError("E_TOOL", f"the {corner} hold timing is of block {timing.block}, "
+                                        f"the {names[0]} timing of {first.block}")
+        for name, slack in timing.slack.items():
+            if name not in merged.slack or slack < merged.slack[name]:
+                merged.slack[name] = slack
+                merged.role[name] = timing.role.get(name, "")
+                merged.start[name] = timing.start.get(name, "")
+                merged.master[name] = timing.master.get(name)
+                merged.binding[name] = corner
+        for name, facts in timing.facts.items():
+            merged.facts.setdefault(name, facts)
+    return merged
 
 
 def read_signoff(path) -> dict[tuple[str, str], float]:
@@ -756,23 +796,27 @@ def repair_hold_pass(args) -> int:
             return target, spef
 
         def time_corners(number: int, source: Path, spef: Path) -> tuple[Timing, Timing]:
-            def one(corner: str) -> Timing:
-                target = stage / f"timing_{number}_{corner}.tsv"
+            """(hold at the fast and slow corners merged, setup at the slow corner)."""
+            def one(corner: str, side: str, label: str) -> Timing:
+                target = stage / f"timing_{number}_{label}.tsv"
                 variables = {"HODDEN_DB": str(source), "HODDEN_LIBERTY": " ".join(liberty[corner]),
                              "HODDEN_SDC": str(sdc), "HODDEN_SPEF": str(spef), "HODDEN_CORNER": corner,
+                             "HODDEN_SIDE": side,
                              "HODDEN_OUT": str(target), "HODDEN_LIBRARY_JSON": str(stage / "library.json"),
                              "HODDEN_SPEC_JSON": str(stage / "spec.json"), "HODDEN_CELL_PREFIX": CELL_PREFIX,
-                             "HODDEN_FACTS_BELOW": str(margin / 1000.0 if corner == "fast" else -1e9)}
-                run_openroad(TCL_DIR / "repair_hold.tcl", variables, stage / f"timing_{number}_{corner}.log",
+                             "HODDEN_FACTS_BELOW": str(margin / 1000.0 if side == "min" else -1e9)}
+                run_openroad(TCL_DIR / "repair_hold.tcl", variables, stage / f"timing_{number}_{label}.log",
                              expect=target)
                 return read_timing(target)
 
             begin = time.monotonic()
-            with ThreadPoolExecutor(max_workers=2) as pool:
-                fast_future, slow_future = pool.submit(one, "fast"), pool.submit(one, "slow")
-                result = fast_future.result(), slow_future.result()
-            steps.append((f"round {number} timing at both corners", time.monotonic() - begin))
-            return result
+            with ThreadPoolExecutor(max_workers=3) as pool:
+                futures = {label: pool.submit(one, corner, side, label)
+                           for corner, side, label in HOLD_VIEWS + [("slow", "max", "slow")]}
+                timings = {label: future.result() for label, future in futures.items()}
+            hold = worst_hold({label: timings[label] for _, _, label in HOLD_VIEWS})
+            steps.append((f"round {number} timing, hold at both corners and setup at the slow", time.monotonic() - begin))
+            return hold, timings["slow"]
 
         # FIRST TIMING
         _, spef = eco(0, database, None)
@@ -903,7 +947,7 @@ def _report_data(history, rounds, merged, left, library, scan_outs, margin, sign
             masters[master] = masters.get(master, 0) + 1
     comparison = {}
     if "min" in signoff:
-        comparison["hold_fast"] = _compare(first_fast, signoff["min"], "min")
+        comparison["hold_fast"] = _compare(first_fast.parts.get("fast", first_fast), signoff["min"], "min")
     if "max" in signoff:
         comparison["setup_slow"] = _compare(first_slow, signoff["max"], "max")
     return {
@@ -946,7 +990,7 @@ def _report_text(data: dict) -> str:
     lines.append("")
     lines.append(f"Setup misses created at the slow corner: {len(data['created_setup_misses'])}"
                  + "".join(f"\n  {name}" for name in data["created_setup_misses"]))
-    lines.append(f"Hold misses created at the fast corner: {len(data['created_hold_misses'])}"
+    lines.append(f"Hold misses created at the fast or slow corner: {len(data['created_hold_misses'])}"
                  + "".join(f"\n  {name}" for name in data["created_hold_misses"]))
     lines.append("")
     lines.append("Endpoints under the margin in the first round")

@@ -14,7 +14,15 @@ set corner $::env(HODDEN_CORNER)
 if {$corner ni {fast slow}} {
   refuse E_INPUT "HODDEN_CORNER is $corner, not fast or slow"
 }
+# The side is the fast corner's min and the slow corner's max unless
+# HODDEN_SIDE names it, as it does for hold at the slow corner.
 set side [expr {$corner eq "fast" ? "min" : "max"}]
+if {[info exists ::env(HODDEN_SIDE)] && $::env(HODDEN_SIDE) ne ""} {
+  set side $::env(HODDEN_SIDE)
+  if {$side ni {min max}} {
+    refuse E_INPUT "HODDEN_SIDE is $side, not min or max"
+  }
+}
 set facts_below [expr {[info exists ::env(HODDEN_FACTS_BELOW)] ? $::env(HODDEN_FACTS_BELOW) : 0.0}]
 set cell_prefix [expr {[info exists ::env(HODDEN_CELL_PREFIX)] ? $::env(HODDEN_CELL_PREFIX) : "hodden_hold_"}]
 
