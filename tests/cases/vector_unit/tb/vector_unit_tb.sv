@@ -352,16 +352,19 @@ module vector_unit_tb;
   // STATUS ON THE HALF-RATE CLOCK
   // In revision 2 core_status changes only at a rising edge of the half-rate
   // clock. The check waits a tenth of a period, so that both events of that
-  // edge have happened in either order.
+  // edge have happened in either order. A change at time zero is the
+  // netlist's power-up value reaching the port, and is not checked.
   realtime half_rise_time = 0.0;
 
   always @(posedge clk_half_out) half_rise_time = $realtime;
 
   if (REVISION == 2) begin : status_on_half_rate
     always @(core_status) begin
-      #(period_ns * 0.1);
-      if (!clk_half_out || $realtime - half_rise_time > period_ns * 0.2)
-        fail($sformatf("core_status changed to %02h away from a rising edge of the half-rate clock", core_status));
+      if ($realtime > 0.0) begin
+        #(period_ns * 0.1);
+        if (!clk_half_out || $realtime - half_rise_time > period_ns * 0.2)
+          fail($sformatf("core_status changed to %02h away from a rising edge of the half-rate clock", core_status));
+      end
     end
   end
 
