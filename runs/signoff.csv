@@ -25,16 +25,16 @@ vector_unit-tool,setup_slack_ns,0
 vector_unit-tool,synth_cells,71471
 vector_unit-tool,timed_endpoints,31220
 vector_unit-tool,wire_length_um,348187
-vector_unit_drop-tool,cell_area_um2,8885.94
-vector_unit_drop-tool,core_area_um2,20663.5
-vector_unit_drop-tool,die_area_um2,21883.6
-vector_unit_drop-tool,excepted_endpoints,329
+vector_unit_drop-tool,cell_area_um2,8982.3
+vector_unit_drop-tool,core_area_um2,20826.8
+vector_unit_drop-tool,die_area_um2,22064.1
+vector_unit_drop-tool,excepted_endpoints,337
 vector_unit_drop-tool,exceptions,9
-vector_unit_drop-tool,hold_slack_ns,0.00315
+vector_unit_drop-tool,hold_slack_ns,0.003664
 vector_unit_drop-tool,max_delays_ns,1
 vector_unit_drop-tool,period_ns,1.81
-vector_unit_drop-tool,power_mw,28.648
+vector_unit_drop-tool,power_mw,28.6716
 vector_unit_drop-tool,setup_slack_ns,0
-vector_unit_drop-tool,synth_cells,69702
-vector_unit_drop-tool,timed_endpoints,30462
-vector_unit_drop-tool,wire_length_um,364844
+vector_unit_drop-tool,synth_cells,70104
+vector_unit_drop-tool,timed_endpoints,30476
+vector_unit_drop-tool,wire_length_um,371564
