@@ -81,8 +81,15 @@ present netlist's. The load-store unit is unchanged.
 Revision 1 of the present RTL has been run through `make
 full-vector_unit` and judged. `make bars` ends `BARS MET`, and the whole
 `signoff run` on its tool branch ends `SIGNOFF PASS` with 26 checks
-passed. The netlist drop of the present RTL is globally routed and not yet
-judged (section Vector unit after the reset change).
+passed. The netlist drop of the present RTL has been run through `make -C
+tests/cases/vector_unit drop` and judged. Every bar is met but one: max
+slew on the stock specification branch, where routing took one functional
+net past the limit (0.327 ns against 0.32). The whole `signoff run` on the
+drop's tool branch ends `SIGNOFF PASS` with 26 checks passed, once the
+bench's revision 2 status check skips the netlist's power-up value at time
+zero (`6d1fb71`). The hold repair now times hold at the
+slow corner as well as the fast (`0a85a9b`), because the drop's tool branch
+met the fast corner and missed the slow by 1.1 ps at a scan input port.
 
 ### Vector unit after the reset change
 
@@ -93,12 +100,19 @@ started again at `744850b` after the stock stitch stopped, and at
 input changed after `744850b`; `03c9866` changed only the drop's typed
 die). Judging ran at `72f611c`, `d20b5b6` and `8890c39`; the commits after
 `72f611c` changed only documents, `signoff/pending` and `runs/signoff.csv`.
+The drop ran whole at `7583e44` from a fresh clone into an empty build
+folder on a new machine (`runs/2026-12-25-vector-unit-reset-clear-drop.md`).
+Its tool and stock specification branches ran their repair stage again at
+`0a85a9b`, and the three branches were judged there; `934ba26` changed only
+`signoff/pending`, and `6d1fb71` only the bench's revision 2 status check,
+before the whole sign-off ran again.
 
 | target | where it stands at this commit |
 |---|---|
 | `make full-vector_unit` (revision 1) | every branch built and judged, `BARS MET`; the judging of the tool and stock specification branches ran by hand as soon as their final databases were written, and `make full` was stopped when it began judging them again (run record, Judging) |
-| `make -C tests/cases/vector_unit drop` | start recorded; the tool branch's reuse kept 59.5% (p0) and 54.5% (p1) of previous hops, estimated scan wire 16,362.3 um against 14,191.2 um for a fresh stitch; the three branches globally routed (global routes of 80.3, 79.5 and 208.3 minutes, beside revision 1 at a nice level of 19); detailed routing, repair and judging not run. Its first detailed route was stopped a minute in, to leave memory for revision 1's judging |
+| `make -C tests/cases/vector_unit drop` | every branch built and judged, `BARS MISSED` on the stock specification branch's max slew alone; both starts byte for byte as recorded; `make drop` exited 2 because the shell of its `make full` was killed while the branches ran, and judging ran by hand (run record) |
 | whole `signoff run` on revision 1's tool branch | `SIGNOFF PASS`, 26 checks passed (DRC, LVS, gate simulation, slack, clocks, routing, crossings, equivalence, bench, coverage and mutants among them); `runs/signoff.csv` written by it with `--record` |
+| whole `signoff run` on the drop's tool branch | `SIGNOFF PASS`, 26 checks passed (DRC, LVS, gate simulation, slack, electrical, clocks, routing, crossings, equivalence, bench, coverage and mutants among them) at `6d1fb71`; `runs/signoff.csv` written by it with `--record`. The first run, at `0a85a9b`, failed gate simulation alone on every seed at 0.181 ns, the bench's status check firing on the power-up value (run record) |
 
 | bar (vector unit, revision 1) | state | figure | from |
 |---|---|---|---|
@@ -114,6 +128,23 @@ die). Judging ran at `72f611c`, `d20b5b6` and `8890c39`; the commits after
 | legal placement | met | `signoff` placement, both branches | same run |
 | one pass under 15 minutes on the vector unit, rerouting apart | met | stitch 344 s (search 35 s) at a load of about 30, restitch 80 s; hold repair 403 s without its ECO route (1,407 s routing, 12 threads) | same run |
 
+| bar (vector unit, netlist drop) | state | figure | from |
+|---|---|---|---|
+| chains within MAXBITS, balanced, ORDERED intact | met, tool and stock specification branches | tool 16 chains, stock specification the stock stitcher's 20 chains; chain checker PASS on both | drop run, judged at `0a85a9b` |
+| every chain shifts in simulation of the final netlist | met, both | 956 shift cycles on 68,159 cells (tool), 1,048 on 68,212 (stock specification) | same run |
+| functional logic unchanged | met, both | `signoff` equiv, 6 of 6 | same run |
+| zero shift-mode hold violations at the fast corner | met, both | tool +3.7 ps register, +9.9 ps output after its repair; stock specification +3.7 and +8.8 ps; the tool branch's sign-off passes hold at the slow and typical corners too | same run |
+| a lockup latch on every hop that needs one, none elsewhere | met | chain checker PASS | same run |
+| no chain ends on a synchronizer first stage | met | `signoff` crossings PASS on every branch | same run |
+| routed scan length at least 10% below the stock stitcher | met | same start and chains: 14,898.6 um against 19,290.9 um, 22.8% below; tool branch's own chains 15,142.5 um (21.5% below) | same run |
+| functional setup, hold and DRC no worse than the stock branch | met | setup at the slow corner without borrowing tool +20.9 ps, stock specification +19.5 ps (stock +16.0 ps); hold at the fast corner tool +4.7 ps (stock +4.4 ps); 0 router violations | same run (`make bars`) |
+| max slew and capacitance no worse than the stock branch | met on the tool branch, missed on the stock specification branch | no pin over the limit on the tool and stock branches (worst 0.285 and 0.290 ns); the stock specification branch has 14 pins over, summed over four views (six at the fast corner), worst `place11552/A` at 0.327 ns (fast corner), all on the net `_014659_`, which its hold repair did not touch (Known issues) | same run |
+| added cell area within 2% | met | +0.14% | same run |
+| dont-touch flops and SRAM boundary registers keep place, orientation and master | met | 0 of 516 changed in every branch | same run |
+| legal placement | met | `signoff` placement, both hodden branches | same run |
+| one pass under 15 minutes | met | stitch 55 s, restitch 41 s; hold repair 291 s without its ECO route (966 s routing, 12 threads) | same run |
+| reuse of the previous order | done | 59.9% (p0) and 55.0% (p1) of previous hops kept at the restitch; Manhattan scan at detailed placement 14,130.2 um against 12,265.4 um for a fresh stitch of the same start (15.2% more) | same run |
+
 | part | state | figure | from |
 |---|---|---|---|
 | RTL: every flop of a domain resets at one edge | done | the clear is the pin through two plain flops; the synchronizer output gates only the ports, which also wait for the clear | `ff1d9a8` |
@@ -122,8 +153,9 @@ die). Judging ran at `72f611c`, `d20b5b6` and `8890c39`; the commits after
 | scan specifications | changed | the clear flops are scanned; revision 1's p1 MAXBITS 445 became 446 by the rule; `drop_census.py --check` passes with the drop's counts unchanged (385 flops changed) | `744850b` |
 | planted faults | run | F003 (meta_q cleared to 1) is now equivalent, since the ports wait for the clear; draw 10 added F022 in the synchronizer, caught; the CI rehearsal of `e002be8` ran the whole table: 17 caught, 0 missed, 5 equivalent | `tests/faults/equivalent.csv` |
 | start timing | measured | placed limit 1774 ps at the 1810 ps clock (+36.4 ps), 38 ps short by the flow's clock rule; the branches met setup at sign-off all the same (above) | `make placed-timing` at `72f611c`; Vector unit flow, Clock period |
-| `signoff/pending` | cleared of revision 1's stale rows | the tool branch's clock slew row, the stock specification branch's slew row and the stock branch's clock slew and max slew rows had nothing left under them and are gone; the stock branch's shift-mode output hold row stays with this run's figures | `d20b5b6`, `8890c39` |
-| CI | rehearsed, failed under load | `e002be8` passed in 3,151 s beside the full-size runs; `8890c39`, run beside two full-size sign-offs, failed three developer tests that budget or time the search by the clock (Known issues) and was stopped at 43 minutes; the last landing's CI passed in 2,412 s | `.ci/run` on a clean clone with an empty HOME |
+| `signoff/pending` | cleared of revision 1's stale rows | the tool branch's clock slew row, the stock specification branch's slew row and the stock branch's clock slew and max slew rows had nothing left under them and are gone; the stock branch's shift-mode output hold row stays with this run's figures, and the drop's stock branch row with the drop run's | `d20b5b6`, `8890c39`, `934ba26` |
+| hold repair at the slow corner | built, run at full size on the drop | a third timing process reads hold at the slow corner, and each scan endpoint is repaired against the worse corner; on the drop's tool branch it padded `scan_in[13]` to `xfer_data_q[318]` SI from -1.109 to +20.7 ps with one HB1xp67; specification tests of the merge and of the Tcl side check, each seen to fail on a mutant; the tiny block's 67 integration tests pass | `0a85a9b`, `tests/unit/test_repair_hold_corners.py` |
+| CI | rehearsed | `7583e44` passed in 1,350 s beside the drop's placement stages, and `934ba26` in 1,860 s beside its second repair; `8890c39`, run beside two full-size sign-offs, failed three developer tests that budget or time the search by the clock (Known issues); the last landing's CI passed in 2,581 s | `.ci/run` on a clean clone with an empty HOME |
 
 ### Release 1.0
 
@@ -218,8 +250,9 @@ came out byte for byte as recorded, and the reuse figures as in the drop's
 earlier runs. The hodden branches' sign-off (`--only timing,layout,logic`)
 passes its 19 checks on both. The whole `signoff run` on the tool branch's
 final database ends `SIGNOFF PASS` with 26 checks passed (DRC, LVS, gate
-simulation, slack, electrical, crossings and clocks among them), its
-figures written to `runs/signoff.csv` with `--record`.
+simulation, slack, electrical, crossings and clocks among them). Its
+figures were written to `runs/signoff.csv` with `--record`; the present
+netlist's drop run has since written its own in their place.
 
 | bar (vector unit after the drop) | state | figure |
 |---|---|---|
@@ -334,11 +367,19 @@ probes or reading.
 
 Parts not built yet and bars missed:
 
-- *open* The netlist drop of the present RTL is not judged, so release
-  2.0's vector unit bars are shown met only on the earlier netlist (Release
-  2.0). Its three branches are globally routed and kept; `make -C
-  tests/cases/vector_unit drop` resumes at their detailed routes; three
-  detailed routes one at a time, two repairs and the judging remain. Release 2.1's targets of one commit wait on it.
+- *open* Max slew is missed on the netlist drop's stock specification
+  branch of the present RTL: 14 pins over 0.32 ns summed over four views,
+  worst `place11552/A` at 0.327 ns at the fast corner, all on one functional
+  net (`_014659_`, an INVx8 driving 53 loads), which its hold repair did not
+  touch. The branches repair slew with a 20% margin after global routing,
+  and the detailed route took this net past the limit; the tool and stock
+  branches have no pin over it. Earlier slew misses of the vector unit's
+  branches were mended by that margin and by the half-rate clock mux's
+  drive; this net has had no attempt yet. The flow repairs no slew after detailed routing.
+  `make bars` on the drop therefore ends `BARS MISSED`, so release 2.0's
+  vector unit bars are met on the present RTL in everything but this one,
+  and release 2.1's targets of one commit are not reached
+  (`runs/2026-12-25-vector-unit-reset-clear-drop.md`).
 - *open* Three developer tests fail under heavy load: in the CI rehearsal
   of `8890c39`, beside two full-size sign-offs, `make test` failed
   `test_improve_chains_is_deterministic`,
@@ -352,16 +393,23 @@ Parts not built yet and bars missed:
   beside the vector unit's full-size run, at a load of 25 to 40 on 15
   cores: `265437a` passed in 2,630 s; `ff1d9a8` took 2,631 s and failed on
   F003 alone, which is now listed as equivalent; `e002be8` passed in
-  3,151 s. Every later commit changes documents only.
+  3,151 s; `7583e44` passed in 1,350 s beside the drop's placement stages
+  and `934ba26` in 1,860 s beside its hold repair.
 
 Tool:
 
 - Reuse after a netlist drop keeps few previous hops at the default keep
   gain of 1 um, because the incremental placement moves the matched flops
-  by about a hop's length: 64% and 57% of hops kept on the vector unit's
-  drop, where the reused order costs 12.8% more Manhattan scan wire than a
-  fresh stitch of the same start. A larger keep gain keeps more hops for
+  by about a hop's length: 60% and 55% of hops kept on the vector unit's
+  drop of the present RTL, where the reused order costs 15.2% more
+  Manhattan scan wire than a fresh stitch of the same start (64%, 57% and
+  12.8% on the earlier netlist). A larger keep gain keeps more hops for
   more wire (the tiny block's figures are in the user guide).
+- The hold repair times the fast and the slow corner, not the typical one,
+  which sign-off also judges. Before the slow corner was timed, the drop's
+  tool branch read a worst shift hold of +0.9 ps at the typical corner
+  against -1.1 ps at the slow and +1.2 ps at the fast; a path whose hold is
+  worst at the typical corner would go unrepaired.
 - Reuse orders the domain runs of a chain by source point name, as every
   pass does; where synthesis renumbers a source point cell the run order
   can turn round and the hop across the latch is lost. The test blocks'
