@@ -155,7 +155,7 @@ before the whole sign-off ran again.
 | start timing | measured | placed limit 1774 ps at the 1810 ps clock (+36.4 ps), 38 ps short by the flow's clock rule; the branches met setup at sign-off all the same (above) | `make placed-timing` at `72f611c`; Vector unit flow, Clock period |
 | `signoff/pending` | cleared of revision 1's stale rows | the tool branch's clock slew row, the stock specification branch's slew row and the stock branch's clock slew and max slew rows had nothing left under them and are gone; the stock branch's shift-mode output hold row stays with this run's figures, and the drop's stock branch row with the drop run's | `d20b5b6`, `8890c39`, `934ba26` |
 | hold repair at the slow corner | built, run at full size on the drop | a third timing process reads hold at the slow corner, and each scan endpoint is repaired against the worse corner; on the drop's tool branch it padded `scan_in[13]` to `xfer_data_q[318]` SI from -1.109 to +20.7 ps with one HB1xp67; specification tests of the merge and of the Tcl side check, each seen to fail on a mutant; the tiny block's 67 integration tests pass | `0a85a9b`, `tests/unit/test_repair_hold_corners.py` |
-| CI | rehearsed | `7583e44` passed in 1,350 s beside the drop's placement stages, and `934ba26` in 1,860 s beside its second repair; `8890c39`, run beside two full-size sign-offs, failed three developer tests that budget or time the search by the clock (Known issues); the last landing's CI passed in 2,581 s | `.ci/run` on a clean clone with an empty HOME |
+| CI | rehearsed | `af41a7e` passed in 1,416 s with nothing else running; `7583e44` passed in 1,350 s beside the drop's placement stages, and `934ba26` in 1,860 s beside its second repair; `8890c39`, run beside two full-size sign-offs, failed three developer tests that budget or time the search by the clock (Known issues); the last landing's CI passed in 2,581 s | `.ci/run` on a clean clone with an empty HOME |
 
 ### Release 1.0
 
@@ -389,12 +389,14 @@ Parts not built yet and bars missed:
   stops it at another point. The same tests passed in the rehearsal of
   `e002be8` and in the last landing's CI. They are not yet made independent
   of the machine's load.
-- *open* CI under 20 minutes on a quiet machine is not shown. Rehearsals
+- *open* CI under 20 minutes is not met. Rehearsals
   beside the vector unit's full-size run, at a load of 25 to 40 on 15
   cores: `265437a` passed in 2,630 s; `ff1d9a8` took 2,631 s and failed on
   F003 alone, which is now listed as equivalent; `e002be8` passed in
   3,151 s; `7583e44` passed in 1,350 s beside the drop's placement stages
-  and `934ba26` in 1,860 s beside its hold repair.
+  and `934ba26` in 1,860 s beside its hold repair. On a machine with
+  nothing else running, `af41a7e` passed in 1,416 s, the planted faults
+  (1,317 s) setting the length.
 
 Tool:
 
